@@ -1,0 +1,247 @@
+Mangalore-BIN units
+===================
+
+The block is one flat level, ``mangalore_bin``, built from the units below.
+Each unit is one module in ``rtl/``. Every unit on the core clock has the
+inputs ``clk``, ``rst`` (the synchronised core reset, active high, used as a
+synchronous reset) and, where it holds clock gates, ``scan_en``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``ifc``
+     - draw intake, index reads on AR and R into a 24-beat buffer, unpacking,
+       lookup, slot states, allocation, vertex requests, overflow entries,
+       triangle queue, slot locking, draw boundaries, gather
+   * - ``pcache``
+     - four ``sram_sp_256x64`` banks, the per-bank arbiter, read, tag compare
+       and bank select
+   * - ``xform``
+     - position return port and the reduced transform
+   * - ``setup``
+     - edge coefficients, area and cull, footprint, edge values at the origin
+   * - ``bintest``
+     - window stepping and the bin test of ``WINDOW_W`` x ``WINDOW_H`` bins
+   * - ``cturn``
+     - placement into the column, two column buffers, batch mask, flush into
+       four ``sram_2p_64x64``
+   * - ``packer``
+     - bin-major read of the full half, zero-word drop, write pointers, AW, W
+       and B
+   * - ``regs``
+     - register file and frame configuration
+   * - ``reg_port``
+     - register port front end on ``cfg_clk`` and its handshake into the core
+   * - ``sram_sp_256x64``, ``sram_2p_64x64``, ``clock_gate``, ``clock_mux``,
+       ``sync_2ff``, ``reset_sync``
+     - wrappers, the only modules that instantiate kit cells or macros
+
+Frame configuration
+-------------------
+
+``regs`` copies the registers into these outputs in the cycle that ``frame_start``
+is high. Units read them for the whole frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``frame_front_cw``
+     - 1
+     - clockwise triangles are front-facing
+   * - ``frame_grid_w``
+     - 5
+     - columns, 1 to 16
+   * - ``frame_grid_h``
+     - 5
+     - effective rows, 1 to 16, at most 128 / columns
+   * - ``frame_grid_bins``
+     - 8
+     - columns times effective rows
+   * - ``frame_bin_w_log2``, ``frame_bin_h_log2``
+     - 4
+     - bin size in pixels, log 2, 4 to 8
+   * - ``frame_scale_x``, ``frame_scale_y``
+     - 18
+     - viewport scale, signed, 1/16 pixel
+   * - ``frame_bias_x``, ``frame_bias_y``
+     - 18
+     - viewport bias, signed, 1/16 pixel
+   * - ``frame_mask_base``
+     - 36
+     - mask stream address bits 39:4
+   * - ``frame_bin_base``
+     - 37
+     - bin stream address bits 39:3
+   * - ``frame_bin_stride``
+     - 21
+     - bin stride bits 23:3
+
+Unit interfaces
+---------------
+
+Every interface between units is a valid and ready handshake; a transfer
+happens in a cycle with both high, and valid with its data is held until then.
+
+.. list-table:: ``xform`` to ``pcache`` (returns)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``xf_valid``, ``xf_ready``
+     - 1
+     - handshake
+   * - ``xf_tag``
+     - 11
+     - slot or overflow entry
+   * - ``xf_x``, ``xf_y``
+     - 18
+     - snapped position, 0 when unsnappable
+   * - ``xf_unsnappable``, ``xf_w_not_positive``
+     - 1
+     - vertex flags
+
+.. list-table:: ``ifc`` and ``pcache`` to ``setup`` (triangles)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``tri_valid``, ``tri_ready``
+     - 1
+     - handshake
+   * - ``tri_end_frame``
+     - 1
+     - marker with no triangle: the frame's END_FRAME, in order
+   * - ``tri_x0``, ``tri_y0``, ``tri_x1``, ``tri_y1``, ``tri_x2``, ``tri_y2``
+     - 18
+     - vertex positions
+   * - ``tri_unsnappable``, ``tri_w_not_positive``
+     - 3
+     - vertex flags, bit i for vertex i
+   * - ``tri_fast``
+     - 1
+     - positions came from the lookup read and nothing waited
+   * - ``tri_stamp``
+     - 8
+     - ``cycle_stamp`` in the cycle of the lookup read
+
+.. list-table:: ``bintest`` to ``cturn`` (windows)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``win_valid``, ``win_ready``
+     - 1
+     - handshake
+   * - ``win_end_frame``
+     - 1
+     - marker with no triangle
+   * - ``win_hits``
+     - ``WINDOW_W * WINDOW_H``
+     - bit ``i + j * WINDOW_W`` for window column i and row j
+   * - ``win_origin_bin``
+     - 7
+     - bin number of the window's lower-left bin
+   * - ``win_full``
+     - 1
+     - the triangle hits every bin of the grid
+   * - ``win_last``
+     - 1
+     - last window of the triangle
+   * - ``win_number``
+     - 8
+     - window count before this one, saturating
+   * - ``win_fast``, ``win_stamp``
+     - 1, 8
+     - passed on from the triangle
+
+``cycle_stamp`` is a free-running 8-bit cycle count in the top. It and the
+``fast`` and ``stamp`` fields serve only the latency assertion in ``cturn``,
+which checks, at the column write of the last window of every fast triangle,
+that ``cycle_stamp - stamp + 1`` (modulo 256) is at most ``8 + win_number``.
+Synthesis removes them.
+
+.. list-table:: Status and frame control
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``frame_start``
+     - ``ifc``
+     - pulse when a DRAW or END_FRAME begins a frame
+   * - ``frame_done``
+     - ``packer``
+     - pulse when an END_FRAME's writes have all been acknowledged
+   * - ``frame_active``
+     - ``regs``
+     - from ``frame_start`` to ``frame_done``; ``ifc`` holds a new frame's
+       first descriptor while it is high
+   * - ``triangle_placed``
+     - ``cturn``
+     - pulse for each triangle's column
+   * - ``set_overflow``
+     - ``packer``
+     - a word was dropped at a full stream
+   * - ``set_axi_error``
+     - ``ifc``, ``packer``
+     - a read or write response was not as expected
+   * - ``set_bad_descriptor``
+     - ``ifc``
+     - a reserved op was accepted
+   * - ``set_protocol_error``
+     - ``pcache``
+     - a return found its slot not pending
+
+.. list-table:: ``reg_port`` to ``regs``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``access``
+     - 1
+     - pulse: perform one access in this cycle
+   * - ``access_we``
+     - 1
+     - write
+   * - ``access_addr``
+     - 10
+     - word address, ``reg_addr[11:2]``
+   * - ``access_wdata``
+     - 32
+     - write data
+   * - ``access_rdata``
+     - 32
+     - read data in the cycle of ``access``; ``reg_port`` holds it
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``sram_sp_256x64``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[63:0]``,
+       ``read_data[63:0]`` (valid the cycle after a read)
+   * - ``sram_2p_64x64``
+     - ``write_clk``, ``write_enable``, ``write_address[5:0]``,
+       ``write_data[63:0]``, ``write_mask[63:0]``, ``read_clk``,
+       ``read_enable``, ``read_address[5:0]``, ``read_data[63:0]``
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``clock_mux``
+     - ``clk_functional``, ``clk_test``, ``select_test``, ``clk_out``
+   * - ``sync_2ff``
+     - ``clk``, ``rst``, ``d``, ``q``
+   * - ``reset_sync``
+     - ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
