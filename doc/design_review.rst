@@ -1,0 +1,112 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding
+below was shown with a failing case. The plan and this specification carry
+every fix. The last column names the test or run that covers the finding; a
+run name refers to the testbench run of that name (``tb/README.rst``), and a
+case to its folder under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Index 1064 misses and slot 40 is allocated with tag 1, but the request
+       carries only the slot. The bank has no write mask, so the return's
+       write has no tag to store, and index 40 later hits vertex 1064.
+     - high
+     - A return reads its entry (which must be pending) and then writes the
+       position with the tag it read. A miss costs three bank accesses, and
+       the bank budget counts them.
+     - message model (return as read, then write); case ``dr1`` in run
+       ``review``
+   * - DR-2
+     - A wrapping draw epoch lets a slot that is valid from draw 0 hit in
+       draw 4 with a new vertex buffer.
+     - high
+     - No epochs. Slot states are 2,048 flip-flops, and all of them clear in
+       one cycle once the previous draw has drained.
+     - both protocol models with two draws; case ``dr2`` in run ``review``
+   * - DR-3
+     - Two draws use one index list on different vertex buffers. The first
+       triangle of the second draw reuses two vertices of the last triangle
+       of the first, so stale positions are binned.
+     - high
+     - The lookup and gather reuse registers clear at every draw boundary.
+     - lookup pipeline model with a draw change; case ``dr3`` in run
+       ``review``
+   * - DR-4
+     - Triangle (5, 1029, 6) needs slot 5 twice. Waiting deadlocks, and
+       reallocating gives one position twice.
+     - high
+     - Four overflow entries in flip-flops (tags 1024 to 1027), taken all at
+       once. A slot held by a queued triangle is never reallocated.
+     - both protocol models; case ``dr4`` with (5, 1029, 6),
+       (X, X+1024, X+2048) and a mesh 1,024 vertices wide, in run ``review``
+   * - DR-5
+     - With a toggle handshake, a core reset alone after a completed write
+       repeats the write, and a read started in the first cycle after the
+       reset is lost. A configuration reset alone is the mirror case.
+     - high
+     - A four-phase level handshake. Each side returns to idle in its own
+       reset, and a new request is raised only while the synchronised
+       acknowledge is low. A request pending at a core reset is performed
+       after the reset.
+     - runs ``core_reset`` and ``cfg_reset``, each with a reset during an
+       access and an access in the first cycle after the reset
+   * - DR-6
+     - A core reset with requests in flight lets a late return of the old
+       draw match a new request for the same slot, and a late write address
+       pairs with the next write's data.
+     - high
+     - The memory NoC port and the shader cluster's interface are in the GPU
+       core's reset domain and abandon transfers at ``rst_n``. Every valid
+       and ready is low in reset, and every valid is held until its
+       handshake outside reset.
+     - run ``core_reset``, which resets the memory and shader models with
+       the core and then checks case ``reset_after``
+   * - DR-7
+     - Counted from the gather read, the latency is 10 cycles, and a
+       16-window footprint or a window-stepped unsnappable triangle places
+       its last bits 15 cycles later.
+     - high
+     - A triangle that hits with nothing older waiting takes its positions
+       from the lookup read (8 cycles). Extra windows add one cycle each. An
+       unsnappable triangle writes a full column in one cycle. The halves
+       never swap with a triangle partly placed.
+     - the latency assertion in ``cturn``, exercised by every run
+   * - DR-8
+     - The memory budget counted stream writes alone, though index reads
+       share the channel. A batch with a full-grid triangle needs 153 beats.
+     - medium
+     - The testbench's memory model serves one beat a cycle for reads and
+       writes together, and the specification states the per-batch limits.
+     - run ``workload`` under that memory model; run ``full_grid`` reports
+       its rate
+   * - DR-9
+     - A 16-beat index buffer covers only 0.25 beats a cycle at 64 cycles of
+       read latency, so 0.33 triangles a cycle with 32-bit indices.
+     - medium
+     - A 24-beat index buffer.
+     - runs ``workload`` and ``workload32``, which report their rates
+   * - DR-10
+     - The standard-cell area was too small for the planned counts, so the
+       first outline would start at 49 to 52% and its east region was 62%
+       full.
+     - medium
+     - The outline is sized from 0.3645 um2 a flip-flop and 0.10 um2 for
+       every other cell, and recomputed from the first synthesis.
+     - the synthesis count record and the floorplan's measured utilization
+       (``runs/``)
+
+One finding was not taken: that the kit has no two-port 64 x 64 memory.
+``fakeregfile_64x64`` has separate read and write ports, so the plan keeps
+it. Its shipped simulation model has the wrong ports, and the project writes
+its own from the macro's LEF and Liberty pins.
