@@ -327,7 +327,11 @@ A core reset (``rst_n``) alone clears the pipeline, the cache states, the
 stream pointers and counters, the registers and the core side of the register
 port. While the core is in reset ``draw_ready``, ``pret_ready``, ``vreq_valid``,
 ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
-``m_axi_bready`` and ``reg_ack`` are low. The memory NoC port and the shader
+``m_axi_bready`` are low from the first clock edge of the reset. ``reg_ack``
+falls within four ``cfg_clk`` cycles of the start of a core reset, because the
+acknowledge level crosses a synchroniser, and stays low until the core has left
+reset; an acknowledge seen in those cycles belongs to an access performed
+before the reset. The memory NoC port and the shader
 cluster's interface belong to the GPU core's reset domain: they are reset with
 ``rst_n`` and abandon their outstanding transfers. A register request that is
 pending during a core reset is performed once the core leaves reset, also when
