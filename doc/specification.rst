@@ -55,7 +55,8 @@ two bits for 32-bit indices. Index k of the draw lies at
 The vertex number of an index is ``index + base_vertex`` (modulo 2^32). The
 cache is keyed by the vertex number, and the vertex request carries it.
 
-A frame begins with the first DRAW after reset or after an END_FRAME. At that
+A frame begins with the first DRAW or END_FRAME after reset or after an
+END_FRAME. At that
 moment the frame configuration (grid, bin size, cull mode, viewport, stream
 addresses) is copied from the registers, so a register write during a frame
 takes effect at the next frame. Triangles of a frame are numbered from 0 in
@@ -184,7 +185,7 @@ unsnappable vertex is stored with x = y = 0.
 
 For each of a = x and a = y:
 
-1. Reciprocal: ``R = floor(2^47 / Mw)``. R lies in (2^23, 2^24].
+1. Reciprocal: ``R = floor(2^47 / Mw)``. R lies in [2^23, 2^24].
 2. Quotient: ``Q = floor(Ma * R / 2^24)``.
 3. Scale: ``Z = Q * |S|``, where S is the viewport scale of the axis, a signed
    18-bit number in units of 1/16 pixel.
@@ -206,14 +207,16 @@ Assembly and setup
 ------------------
 
 A triangle has vertices V0, V1, V2 in index order, with coordinates X_i, Y_i in
-units of 1/16 pixel (y grows upwards). Bins are ``bw = 2^(kx+4)`` by
-``bh = 2^(ky+4)`` units; bin column c covers x from ``c*bw`` to ``c*bw + bw - 1``
+units of 1/16 pixel (y grows upwards). With ``kx = BIN_W_LOG2`` and
+``ky = BIN_H_LOG2`` (4 to 8), bins are ``bw = 2^(kx+4)`` by ``bh = 2^(ky+4)``
+units; bin column c covers x from ``c*bw`` to ``c*bw + bw - 1``
 and bin row r likewise. Bin ``b = r * GRID_W + c``. The effective grid height is
 ``min(GRID_H, floor(128 / GRID_W))``.
 
 1. If all three vertices are w not positive, the triangle is culled.
 2. Otherwise, if any vertex is unsnappable, the triangle hits every bin of the
-   grid, in one cycle.
+   grid (bins 0 to ``GRID_W`` times the effective height, minus 1), in one
+   cycle.
 3. Otherwise ``area = (X1-X0)(Y2-Y0) - (X2-X0)(Y1-Y0)``. With ``FRONT_CW`` = 0
    the triangle is front-facing when area > 0; with ``FRONT_CW`` = 1 when
    area < 0, and V1 and V2 are then swapped before the edges are formed. A
@@ -265,7 +268,7 @@ the 128-bit mask is set when bin b's word is non-zero.
   pointer stays, and ``STATUS.overflow`` is set. The mask still shows it.
 
 Batches are written in order. A partial batch with no triangle writes
-nothing. All write beats use AWID 0 and are single beats. A write response
+nothing. Stream addresses wrap modulo 2^40. All write beats use AWID 0 and are single beats. A write response
 with BRESP other than OKAY or BID other than 0 sets ``STATUS.axi_error``.
 
 Memory bandwidth
