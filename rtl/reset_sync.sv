@@ -7,6 +7,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +19,18 @@ module reset_sync (
     end
   end
 
-  // scan test drives the reset straight from its pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // scan test drives the reset straight from its pin; kit cells keep the bypass apart from the loads
+  INVx2_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_n_in),
+    .A2 (test_mode),
+    .B1 (stage2),
+    .B2 (functional_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
