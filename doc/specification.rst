@@ -105,22 +105,43 @@ single-port SRAM. An entry holds:
    * - 63:60
      - zero
 
-Each slot has a state in flip-flops: invalid, pending or valid. The lookup of
-vertex v reads slot ``v[9:0]``:
+Each slot has a state in flip-flops: invalid, pending, valid, or valid and
+held. A slot is held while a triangle in the queue, or a triangle whose lookup
+has resolved the slot, uses it. A pending slot is always held by the triangle
+that allocated it. The lookup of vertex v reads slot ``v[9:0]``:
 
-* valid with an equal tag: a hit.
-* pending with an equal tag: the vertex is already requested; the triangle
-  waits for that return. No second request is sent.
-* otherwise a miss. If no triangle in the queue uses the slot, the slot is
-  allocated: the tag is written with state pending, and a vertex request with
-  tag = slot number is sent. If a queued triangle uses the slot, the lookup
-  stalls until it leaves the queue.
+* valid (held or not) with an equal tag: a hit.
+* pending with an equal tag: the vertex is already requested, and the
+  triangle waits for that return. No second request is sent.
+* invalid, or valid and not held with another tag: a miss. The slot is
+  allocated: its state becomes pending, the tag is written to the entry, and a
+  vertex request with tag = slot number is sent.
+* pending or held with another tag: the lookup of this vertex stalls and reads
+  the slot again until the slot is no longer held.
+
+A hit of a triangle that enters the queue makes the slot held. A slot is
+released, and becomes valid again, at most a few cycles after the last
+triangle that holds it has been gathered, so a stalled lookup can wait
+slightly longer than the holder's stay in the queue.
+
+The allocation write takes its bank in the cycle after the tag compare, ahead
+of every other access. A lookup that read the slot before that write (the
+next triangle's lookup, one cycle behind) compares against the allocated tag,
+not against the tag that it read. Without this forwarding a triangle can take
+another vertex's position (the position cache protocol models, section
+Findings).
 
 Two vertices of one triangle with different vertex numbers and the same slot
-cannot both use the slot. The later one (in the order v0, v1, v2) takes one of
-four overflow entries, tags 1024 to 1027, held in flip-flops. A triangle takes
-all the overflow entries that it needs at once or waits until enough are free.
-An overflow entry is freed when its triangle is gathered. A vertex equal to an
+cannot both use the slot. A vertex takes one of four overflow entries, tags
+1024 to 1027, held in flip-flops, when an earlier vertex of the same triangle
+(in the order v0, v1, v2) is looked up in the same slot with another vertex
+number. An earlier vertex that the lookup skips as a reuse does not use the
+slot, so the later vertex is then looked up as usual. A triangle takes all
+the overflow entries that it needs at once, and only after the earlier vertex
+in the same slot has been resolved and when no overflow entry is waiting for
+the same vertex number. Otherwise it waits. These two conditions keep a
+vertex from being requested twice while a request for it is outstanding. An
+overflow entry is freed when its triangle is gathered. A vertex equal to an
 earlier vertex of the same triangle uses the same slot or entry.
 
 The lookup skips a vertex number that the previous triangle of the same draw
@@ -130,18 +151,24 @@ triangle's registers. Both reuse registers are cleared at every draw boundary.
 Triangles leave the lookup in order through a 64-entry queue. The gather takes
 the head triangle once each of its vertices is valid, reads its positions
 (entries from the banks, overflow entries from flip-flops) and passes it on. A
-triangle whose three vertices all hit, with the queue empty, takes its
-positions from the lookup read itself and does not enter the queue.
+triangle whose three vertices all hit in the cycle of their lookup reads, with
+the queue empty and the triangle register towards setup free, takes its
+positions from the lookup read itself and does not enter the queue. A triangle
+whose lookup reads were split over several cycles by bank conflicts goes
+through the queue. For a triangle from the queue, ``tri_stamp`` is the cycle of
+its gather read.
 
 A returning position with tag s below 1024 first reads entry s, which must be
 pending, then writes the transformed position together with the tag it read,
-and the state becomes valid. A return to a slot that is not pending is dropped
-and sets ``STATUS.protocol_error``. A return with a tag of 1024 to 1027 writes
-that overflow entry.
+and the state becomes valid and held. A return to a slot that is not pending
+is dropped and sets ``STATUS.protocol_error``. A second return to one slot is
+read only after the first has written, so it finds the slot valid and is
+dropped. A return with a tag of 1024 to 1027 writes that overflow entry, which
+must be waiting. A return to an overflow entry that is not waiting, or with a
+tag of 1028 or more, is dropped and sets ``STATUS.protocol_error``.
 
-Per bank and cycle one access is granted: gathers before lookups, lookups
-before returns, except that a return that has waited 4 cycles takes its bank
-ahead of both.
+Per bank and cycle one access is granted, in this order: allocation writes,
+returns that have waited 4 cycles, gathers, lookups, other returns.
 
 A new draw's lookups start once every triangle of the previous draw has been
 gathered and none of its vertex requests is outstanding. All slot states then

@@ -131,6 +131,83 @@ happens in a cycle with both high, and valid with its data is held until then.
      - 8
      - ``cycle_stamp`` in the cycle of the lookup read
 
+``ifc`` and ``pcache`` together form the position cache, and their interface is
+not a handshake. ``ifc`` raises its bank requests and ``pcache`` grants them in
+the same cycle. Signals marked "per bank" are arrays of four, and "per corner"
+arrays of three.
+
+.. list-table:: ``ifc`` to ``pcache``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``allocation_valid``, ``allocation_row``, ``allocation_tag``
+     - 1, 8, 22 per bank
+     - to ``pcache``
+     - allocation write of this cycle
+   * - ``gather_request``, ``gather_row``
+     - 1, 8 per bank
+     - to ``pcache``
+     - gather read
+   * - ``gather_grant``
+     - 1 per bank
+     - to ``ifc``
+     - gather read granted
+   * - ``lookup_request``, ``lookup_row``
+     - 1, 8 per bank
+     - to ``pcache``
+     - lookup read
+   * - ``lookup_grant``
+     - 1 per bank
+     - to ``ifc``
+     - lookup read granted
+   * - ``compare_tag``
+     - 22 per bank
+     - to ``pcache``
+     - tag expected by the lookup read of the previous cycle
+   * - ``tag_match``
+     - 1 per bank
+     - to ``ifc``
+     - that read found the tag, or the allocation written this cycle carries it
+   * - ``select_bank``
+     - 2 per corner
+     - to ``pcache``
+     - bank whose read data gives the corner's position
+   * - ``select_position``
+     - 38 per corner
+     - to ``ifc``
+     - x, y, unsnappable, w not positive from bit 0 up
+   * - ``return_slot``
+     - 10
+     - to ``ifc``
+     - slot of the return that has just read its entry
+   * - ``return_state``
+     - 2
+     - to ``pcache``
+     - state of that slot (0 invalid, 1 pending, 2 valid, 3 valid and held)
+   * - ``return_lock``, ``return_lock_slot``
+     - 1, 10
+     - to ``ifc``
+     - a return writes its entry; the slot becomes valid and held
+   * - ``overflow_waiting``
+     - 4
+     - to ``pcache``
+     - overflow entries waiting for their return
+   * - ``overflow_fill``, ``overflow_fill_entry``, ``overflow_fill_position``
+     - 1, 2, 38
+     - to ``ifc``
+     - a return for an overflow entry
+   * - ``return_accepted``
+     - 1
+     - to ``ifc``
+     - a return was taken from ``xform``
+   * - ``returns_busy``
+     - 1
+     - to ``ifc``
+     - a return is between its acceptance and its write
+
 .. list-table:: ``bintest`` to ``cturn`` (windows)
    :header-rows: 1
 
