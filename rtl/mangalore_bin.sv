@@ -364,8 +364,8 @@ module mangalore_bin #(
   logic        edges_fast;
   logic [7:0]  edges_stamp;
   logic signed [37:0] edges_value [3];
-  logic signed [30:0] edges_column_step [3];
-  logic signed [30:0] edges_row_step [3];
+  logic signed [22:0] edges_column_step [3];
+  logic signed [22:0] edges_row_step [3];
   logic [3:0]  edges_first_column;
   logic [3:0]  edges_last_column;
   logic [3:0]  edges_first_row;
