@@ -245,7 +245,8 @@ module setup (
   logic               cycle3_w_not_positive;
   logic               cycle3_unsnappable;
   logic               cycle3_outside;
-  logic signed [35:0] cycle3_cross [3];
+  logic signed [35:0] cycle3_product [3];
+  logic signed [35:0] cycle3_opposite [3];
   logic signed [18:0] cycle3_a [3];
   logic signed [18:0] cycle3_b [3];
   logic [3:0]         cycle3_first_column;
@@ -259,9 +260,11 @@ module setup (
     cycle3_w_not_positive <= cycle2_w_not_positive;
     cycle3_unsnappable <= cycle2_unsnappable;
     cycle3_outside <= outside;
-    // two 18 x 18 products and their difference set the unit's longest path
+    // the products are registered apart, because their difference on top of two
+    // 18 x 18 multipliers missed the cycle by 73 ps after placement
     for (int i = 0; i < 3; i++) begin
-      cycle3_cross[i] <= cycle2_x[i] * cycle2_y[(i + 1) % 3] - cycle2_x[(i + 1) % 3] * cycle2_y[i];
+      cycle3_product[i] <= cycle2_x[i] * cycle2_y[(i + 1) % 3];
+      cycle3_opposite[i] <= cycle2_x[(i + 1) % 3] * cycle2_y[i];
       cycle3_a[i] <= cycle2_a[i];
       cycle3_b[i] <= cycle2_b[i];
     end
@@ -272,10 +275,17 @@ module setup (
   end
 
   // cycle 4: area and cull, steps per bin, corner terms
+  logic signed [36:0] edge_cross [3];
   logic signed [37:0] area;
   logic               front;
 
-  assign area = 38'(cycle3_cross[0]) + 38'(cycle3_cross[1]) + 38'(cycle3_cross[2]);
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      edge_cross[i] = 37'(cycle3_product[i]) - 37'(cycle3_opposite[i]);
+    end
+  end
+
+  assign area = 38'(edge_cross[0]) + 38'(edge_cross[1]) + 38'(edge_cross[2]);
   assign front = area > 0;
 
   // E at the tested corner of the first bin is
@@ -289,7 +299,7 @@ module setup (
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      base[i] = 38'(cycle3_cross[i]) - (cycle3_a[i] > 0 ? 38'(cycle3_a[i]) : 38'sd0)
+      base[i] = 38'(edge_cross[i]) - (cycle3_a[i] > 0 ? 38'(cycle3_a[i]) : 38'sd0)
         - (cycle3_b[i] > 0 ? 38'(cycle3_b[i]) : 38'sd0);
       corner_column[i] = 5'(cycle3_first_column) + 5'(cycle3_a[i] > 0);
       corner_row[i] = 5'(cycle3_first_row) + 5'(cycle3_b[i] > 0);
