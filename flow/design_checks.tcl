@@ -1,0 +1,123 @@
+# constraints that match nothing stop the flow
+proc read_constraints {sdc} {
+  tee -variable messages -file /dev/null [list read_sdc $sdc]
+  set misses 0
+  foreach line [split $messages \n] {
+    if {[regexp {STA-036[3-6]|STA-0473|not found|does nothing} $line]} {
+      incr misses
+    }
+  }
+  if {$misses > 0} {
+    error "constraints: $misses commands match nothing in $sdc"
+  }
+}
+
+# unconstrained endpoints, unclocked registers and loops; before the chains are stitched
+# the scan inputs of the flops are left out, since they are still open
+proc check_constraints {report {ignore {}}} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set faults 0
+  set warning {}
+  lappend lines {}
+  foreach line $lines {
+    if {[string match "Warning:*" $line] || $line eq {}} {
+      if {$warning ne {} && ($listed == 0 || $kept > 0)} {
+        puts "constraints: $warning ($kept of $listed listed are not left out)"
+        incr faults
+      }
+      set warning [expr {$line eq {} ? {} : $line}]
+      set listed 0
+      set kept 0
+      continue
+    }
+    incr listed
+    if {$ignore eq {} || ![regexp $ignore [string trim $line]]} {
+      incr kept
+    }
+  }
+  report_checks -unconstrained -path_delay max -format end -group_path_count 20 >> $report
+  # ports bounded by set_max_delay alone, such as the resets, have no port delay, so these are noted only
+  check_setup -verbose -no_input_delay -no_output_delay >> $report
+  if {$faults > 0} {
+    error "constraints: check_setup found $faults kinds of fault, listed in $report"
+  }
+  puts "constraints: check_setup clean"
+}
+
+# macros placed, fixed, inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macros: $name is [$inst getPlacementStatus], not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macros: $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "macros: $name at ($x, $y) is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macros: $name overlaps [$other getName]"
+        incr faults
+      }
+    }
+  }
+  if {[llength $macros] != 8 || $faults > 0} {
+    error "macros: [llength $macros] macros with $faults faults"
+  }
+  puts "macros: 8 legal"
+}
+
+# every supply pin on its net, and each supply net one connected grid
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        incr faults
+        if {$faults <= 10} {
+          puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+        }
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "supplies: $faults supply pins unconnected"
+  }
+  check_power_grid -net VDD {*}$args
+  check_power_grid -net VSS {*}$args
+  puts "supplies: every supply pin connected"
+}

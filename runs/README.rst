@@ -1,0 +1,32 @@
+Layout and sign-off runs
+========================
+
+Each row is one run of the flow. A run that decided something has a record of
+its own in this folder. WNS and TNS are setup slack at the slow corner with
+derates and uncertainty in, in ps; hold is the worst hold slack at the fast
+corner; overflow is the global router's; area is the standard-cell area in
+um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 001
+     - uncommitted RTL
+     - placement
+     - -177
+     - -266,813
+     - not timed
+     - 0
+     - not routed
+     - 16,157
+     - ``001-first-placement.rst``
