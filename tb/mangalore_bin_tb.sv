@@ -1,0 +1,1220 @@
+module mangalore_bin_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import bench_pkg::*;
+
+  localparam real    CFG_PERIOD_NS = 5.0;
+  localparam real    DRIVE_DELAY = 0.1;
+  localparam longint CYCLE_LIMIT = 3_000_000;
+  localparam longint STALL_LIMIT = 50_000;
+  localparam int     CORE_RESET_CYCLES = 64;
+  localparam int     CFG_RESET_EDGES = 4;
+  localparam int     REGISTER_TIMEOUT_EDGES = 4000;
+  localparam int     ERROR_LIMIT = 20;
+
+  localparam bit [31:0] ID_VALUE = 32'h4D42_0001;
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CONTROL = 12'h004;
+  localparam bit [11:0] GRID = 12'h008;
+  localparam bit [11:0] SCALE_X = 12'h010;
+  localparam bit [11:0] SCALE_Y = 12'h014;
+  localparam bit [11:0] BIAS_X = 12'h018;
+  localparam bit [11:0] BIAS_Y = 12'h01C;
+  localparam bit [11:0] MASK_BASE_LO = 12'h020;
+  localparam bit [11:0] MASK_BASE_HI = 12'h024;
+  localparam bit [11:0] BIN_BASE_LO = 12'h028;
+  localparam bit [11:0] BIN_BASE_HI = 12'h02C;
+  localparam bit [11:0] BIN_STRIDE = 12'h030;
+  localparam bit [11:0] STATUS = 12'h040;
+  localparam bit [11:0] FRAME_COUNT = 12'h044;
+  localparam bit [11:0] TRIANGLE_COUNT = 12'h048;
+
+  real   period_ns = 0.9375;
+  string test_name = "";
+  string case_root = "tests/cases";
+
+  // ports, driven DRIVE_DELAY after the edge that samples them
+  logic         clk = 0;
+  logic         rst_n = 1;
+  logic         cfg_clk = 0;
+  logic         cfg_rst_n = 1;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+  logic         draw_valid = 0;
+  logic         draw_ready;
+  logic [127:0] draw_data = 0;
+  logic         vreq_valid;
+  logic         vreq_ready;
+  logic [31:0]  vreq_index;
+  logic [10:0]  vreq_tag;
+  logic         pret_valid;
+  logic         pret_ready;
+  logic [127:0] pret_data;
+  logic [10:0]  pret_tag;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [3:0]   m_axi_arid;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [3:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [39:0]  m_axi_awaddr;
+  logic [3:0]   m_axi_awid;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         reg_req = 0;
+  logic         reg_we = 0;
+  logic [11:0]  reg_addr = 0;
+  logic [31:0]  reg_wdata = 0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // model settings
+  int unsigned memory_backpressure = 0;
+  int unsigned shader_backpressure = 0;
+  int unsigned response_delay = 2;
+  int unsigned draw_gap_percent = 0;
+
+  mangalore_bin dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .draw_valid    (draw_valid),
+    .draw_ready    (draw_ready),
+    .draw_data     (draw_data),
+    .vreq_valid    (vreq_valid),
+    .vreq_ready    (vreq_ready),
+    .vreq_index    (vreq_index),
+    .vreq_tag      (vreq_tag),
+    .pret_valid    (pret_valid),
+    .pret_ready    (pret_ready),
+    .pret_data     (pret_data),
+    .pret_tag      (pret_tag),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  axi_memory memory (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .backpressure   (memory_backpressure),
+    .response_delay (response_delay),
+    .arvalid        (m_axi_arvalid),
+    .arready        (m_axi_arready),
+    .araddr         (m_axi_araddr),
+    .arid           (m_axi_arid),
+    .rvalid         (m_axi_rvalid),
+    .rready         (m_axi_rready),
+    .rdata          (m_axi_rdata),
+    .rid            (m_axi_rid),
+    .rresp          (m_axi_rresp),
+    .rlast          (m_axi_rlast),
+    .awvalid        (m_axi_awvalid),
+    .awready        (m_axi_awready),
+    .awaddr         (m_axi_awaddr),
+    .awid           (m_axi_awid),
+    .wvalid         (m_axi_wvalid),
+    .wready         (m_axi_wready),
+    .wdata          (m_axi_wdata),
+    .wstrb          (m_axi_wstrb),
+    .wlast          (m_axi_wlast),
+    .bvalid         (m_axi_bvalid),
+    .bready         (m_axi_bready),
+    .bid            (m_axi_bid),
+    .bresp          (m_axi_bresp)
+  );
+
+  shader_cluster shader (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .backpressure (shader_backpressure),
+    .vreq_valid   (vreq_valid),
+    .vreq_ready   (vreq_ready),
+    .vreq_index   (vreq_index),
+    .vreq_tag     (vreq_tag),
+    .pret_valid   (pret_valid),
+    .pret_ready   (pret_ready),
+    .pret_data    (pret_data),
+    .pret_tag     (pret_tag)
+  );
+
+  port_checker ports (
+    .clk        (clk),
+    .cfg_clk    (cfg_clk),
+    .rst_n      (rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .draw_ready (draw_ready),
+    .vreq_valid (vreq_valid),
+    .vreq_ready (vreq_ready),
+    .vreq_index (vreq_index),
+    .vreq_tag   (vreq_tag),
+    .pret_ready (pret_ready),
+    .arvalid    (m_axi_arvalid),
+    .arready    (m_axi_arready),
+    .araddr     (m_axi_araddr),
+    .arid       (m_axi_arid),
+    .rready     (m_axi_rready),
+    .awvalid    (m_axi_awvalid),
+    .awready    (m_axi_awready),
+    .awaddr     (m_axi_awaddr),
+    .awid       (m_axi_awid),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .wdata      (m_axi_wdata),
+    .wstrb      (m_axi_wstrb),
+    .wlast      (m_axi_wlast),
+    .bready     (m_axi_bready),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // the offset keeps the configuration edges off the core edges at start
+  initial begin
+    #0.3;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // run state, with a random source for each thread
+  random_source random;
+  random_source register_random;
+  bit          traffic_expected = 0;
+  bit          abort_stimulus = 0;
+  bit          stimulus_running = 0;
+  bit          register_traffic_on = 0;
+  bit          register_traffic_running = 0;
+  bit          register_port_busy = 0;
+  bit [31:0]   register_shadow [1024];
+  int          descriptors_sent = 0;
+  int          descriptor_total = 0;
+  int          end_frames_sent = 0;
+  bit          frame_open = 0;
+  int          reads_before [$];
+  bit [31:0]   frame_count_seen = 0;
+  realtime     descriptor_done_time = -1.0;
+  longint      run_start_cycle = 0;
+  longint      info_index_beats = -1;
+  longint      info_write_beats = -1;
+
+  // $finish lets the calling process run on to its next wait, so it stops here
+  task automatic finish_fail(string reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    wait (0);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle - run_start_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed, first at: %s", error_count, first_error);
+    $finish;
+    wait (0);
+  endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > CYCLE_LIMIT)
+      finish_fail($sformatf("watchdog: the run passed %0d cycles", CYCLE_LIMIT));
+    if (traffic_expected && cycle - last_traffic_cycle > STALL_LIMIT)
+      finish_fail($sformatf("watchdog: no handshake on the draw, memory or shader ports for %0d cycles", STALL_LIMIT));
+    if (error_count > ERROR_LIMIT)
+      finish_fail($sformatf("more than %0d checks failed, first at: %s", ERROR_LIMIT, first_error));
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    for (int i = 0; i < 1024; i++)
+      register_shadow[i] = 0;
+  endtask
+
+  task automatic release_core_reset();
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+  endtask
+
+  task automatic core_reset();
+    assert_core_reset();
+    release_core_reset();
+  endtask
+
+  // register port master
+  task automatic acquire_register_port();
+    while (register_port_busy)
+      @(posedge cfg_clk);
+    register_port_busy = 1;
+  endtask
+
+  task automatic release_register_port();
+    register_port_busy = 0;
+  endtask
+
+  // a transfer abandoned by a configuration reset returns with completed low
+  task automatic register_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                   output bit [31:0] rdata, output bit completed);
+    int edges;
+    completed = 0;
+    rdata = 0;
+
+    @(posedge cfg_clk);
+    edges = 0;
+    while (reg_ack !== 1'b0 || cfg_rst_n !== 1'b1) begin
+      @(posedge cfg_clk);
+      if (++edges > REGISTER_TIMEOUT_EDGES) begin
+        error($sformatf("reg_ack did not fall before register access to %h", address));
+        return;
+      end
+    end
+
+    #(DRIVE_DELAY);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_req = 1;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++edges > REGISTER_TIMEOUT_EDGES) begin
+        error($sformatf("register access (write %0d) to %h not acknowledged", write, address));
+        #(DRIVE_DELAY);
+        reg_req = 0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 && cfg_rst_n === 1'b1);
+    if (cfg_rst_n !== 1'b1) begin
+      #(DRIVE_DELAY);
+      reg_req = 0;
+      return;
+    end
+    rdata = reg_rdata;
+    completed = 1;
+
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++edges > REGISTER_TIMEOUT_EDGES) begin
+        error($sformatf("reg_ack stayed high after access to %h", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0 && cfg_rst_n === 1'b1);
+  endtask
+
+  task automatic register_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                 output bit [31:0] rdata, output bit completed);
+    acquire_register_port();
+    register_transfer(write, address, wdata, rdata, completed);
+    if (completed && write && register_writable(address))
+      register_shadow[address[11:2]] = wdata & field_mask(address);
+    release_register_port();
+  endtask
+
+  task automatic register_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit        completed;
+    do
+      register_access(1, address, data, unused, completed);
+    while (!completed && error_count == 0);
+  endtask
+
+  task automatic register_read(input bit [11:0] address, output bit [31:0] data);
+    bit completed;
+    do
+      register_access(0, address, 0, data, completed);
+    while (!completed && error_count == 0);
+  endtask
+
+  // value a read must return outside frames, or during traffic where noted
+  function automatic void check_register(bit [11:0] address, bit [31:0] value, string when);
+    bit [31:0] expected;
+    case (address[11:2])
+      10'h000:
+        expected = ID_VALUE;
+      10'h010: begin
+        if ((value & ~field_mask(address)) != 0)
+          error($sformatf("STATUS reads %h %s, with unlisted bits set", value, when));
+        return;
+      end
+      10'h011: begin
+        if (value > 32'(end_frames_sent) || value < frame_count_seen)
+          error($sformatf("FRAME_COUNT reads %0d %s, after %0d END_FRAME descriptors and a count of %0d", value, when, end_frames_sent, frame_count_seen));
+        frame_count_seen = value;
+        return;
+      end
+      10'h012:
+        return;
+      default:
+        expected = register_shadow[address[11:2]];
+    endcase
+    if (value !== expected)
+      error($sformatf("register %h reads %h %s, expected %h", address, value, when, expected));
+  endfunction
+
+  // every register at its value after a core reset
+  task automatic check_reset_values(string when);
+    bit [31:0] value;
+    for (int word = 0; word < 19; word++) begin
+      register_read(12'(word * 4), value);
+      if (value !== (word == 0 ? ID_VALUE : 32'h0))
+        error($sformatf("register %h reads %h %s, expected %h", word * 4, value, when, word == 0 ? ID_VALUE : 32'h0));
+    end
+  endtask
+
+  // draw port
+  task automatic send_descriptor(bit [127:0] descriptor);
+    int reads_earlier;
+
+    if (draw_gap_percent != 0 || $realtime != descriptor_done_time) begin
+      @(posedge clk);
+      while (random.chance(draw_gap_percent))
+        @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    draw_valid = 1;
+    draw_data = descriptor;
+    do begin
+      @(posedge clk);
+      if (abort_stimulus) begin
+        #(DRIVE_DELAY);
+        draw_valid = 0;
+        return;
+      end
+    end while (draw_ready !== 1'b1);
+    #(DRIVE_DELAY);
+    draw_valid = 0;
+    descriptor_done_time = $realtime;
+    descriptors_sent++;
+
+    // a frame begins only after the last one has completed
+    reads_earlier = descriptors_sent <= reads_before.size() ? reads_before[descriptors_sent - 1] : expected_reads.size();
+    if (descriptor[1:0] <= 2'd1 && !frame_open
+        && (reads_seen != reads_earlier || positions_outstanding != 0 || writes_outstanding != 0))
+      error($sformatf("descriptor %0d began a frame before the last one completed: %0d of %0d index beats read, %0d positions and %0d writes outstanding",
+                      descriptors_sent - 1, reads_seen, reads_earlier, positions_outstanding, writes_outstanding));
+    if (descriptor[1:0] == 2'd0)
+      frame_open = 1;
+    if (descriptor[1:0] == 2'd1) begin
+      frame_open = 0;
+      end_frames_sent++;
+    end
+  endtask
+
+  task automatic wait_idle();
+    bit [31:0] status;
+    forever begin
+      if (abort_stimulus)
+        return;
+      register_read(STATUS, status);
+      if ($isunknown(status))
+        error($sformatf("STATUS reads %h", status));
+      if (status[0] === 1'b0)
+        return;
+      repeat (4) @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic run_stimulus();
+    stimulus_running = 1;
+    foreach (stimulus[i]) begin
+      if (abort_stimulus)
+        break;
+      case (stimulus[i].kind)
+        COMMAND_REGISTER: register_write(stimulus[i].address, stimulus[i].data[31:0]);
+        COMMAND_DESCRIPTOR: send_descriptor(stimulus[i].data);
+        COMMAND_IDLE: wait_idle();
+      endcase
+    end
+    stimulus_running = 0;
+  endtask
+
+  // case files
+  function automatic bit content_line(string line);
+    byte character;
+    for (int i = 0; i < line.len(); i++) begin
+      character = line.getc(i);
+      if (character == "#")
+        return 0;
+      if (character != " " && character != "\t" && character != "\n" && character != "\r")
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int open_case_file(string name, string file, bit required = 1);
+    string path;
+    int    descriptor;
+    path = {case_root, "/", name, "/", file};
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0 && required)
+      error($sformatf("cannot open %s", path));
+    return descriptor;
+  endfunction
+
+  function automatic void bad_line(string name, string file, int number, string line);
+    error($sformatf("%s/%s line %0d not understood: %s", name, file, number, line));
+  endfunction
+
+  function automatic void read_stimulus(string name);
+    int         file;
+    int         number;
+    string      line;
+    string      word;
+    bit [11:0]  address;
+    bit [31:0]  data;
+    bit [127:0] descriptor;
+    file = open_case_file(name, "stimulus.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "reg" && $sscanf(line, "%s %h %h", word, address, data) == 3)
+        stimulus.push_back('{kind: COMMAND_REGISTER, address: address, data: 128'(data)});
+      else if (word == "draw" && $sscanf(line, "%s %h", word, descriptor) == 2)
+        stimulus.push_back('{kind: COMMAND_DESCRIPTOR, address: 0, data: descriptor});
+      else if (word == "idle")
+        stimulus.push_back('{kind: COMMAND_IDLE, address: 0, data: 0});
+      else
+        bad_line(name, "stimulus.txt", number, line);
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void read_memory(string name);
+    int         file;
+    int         number;
+    string      line;
+    bit [39:0]  address;
+    bit [127:0] data;
+    file = open_case_file(name, "memory.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      if ($sscanf(line, "%h %h", address, data) != 2 || address[3:0] != 0)
+        bad_line(name, "memory.txt", number, line);
+      else
+        memory_image[address[39:4]] = data;
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void read_vertices(string name);
+    int         file;
+    int         number;
+    string      line;
+    bit [31:0]  vertex;
+    bit [127:0] data;
+    file = open_case_file(name, "vertices.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      if ($sscanf(line, "%h %h", vertex, data) != 2)
+        bad_line(name, "vertices.txt", number, line);
+      else
+        positions[vertex] = data;
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void read_expected(string name);
+    int          file;
+    int          number;
+    string       line;
+    write_beat_t beat;
+    file = open_case_file(name, "expected.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      if ($sscanf(line, "%h %h %h", beat.address, beat.data, beat.strobe) != 3)
+        bad_line(name, "expected.txt", number, line);
+      else
+        expected_writes.push_back(beat);
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void read_registers(string name);
+    int        file;
+    int        number;
+    string     line;
+    bit [11:0] address;
+    bit [31:0] data;
+    file = open_case_file(name, "registers.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      if ($sscanf(line, "%h %h", address, data) != 2)
+        bad_line(name, "registers.txt", number, line);
+      else
+        expected_registers.push_back('{address: address, data: data});
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void read_info(string name);
+    int     file;
+    int     number;
+    string  line;
+    string  key;
+    longint value;
+    info_index_beats = -1;
+    info_write_beats = -1;
+    file = open_case_file(name, "info.txt");
+    if (file == 0)
+      return;
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if (!content_line(line))
+        continue;
+      if ($sscanf(line, "%s %d", key, value) != 2)
+        continue;
+      if (key == "triangles")
+        case_triangles = value;
+      if (key == "index_beats")
+        info_index_beats = value;
+      if (key == "mask_beats" || key == "bin_beats")
+        info_write_beats = (info_write_beats < 0 ? 0 : info_write_beats) + value;
+    end
+    $fclose(file);
+    if (case_triangles < 0)
+      error($sformatf("%s/info.txt has no triangle count", name));
+  endfunction
+
+  // the bench's own reading of the case against the counts of its generator
+  function automatic void check_counts(string name);
+    if (info_index_beats >= 0 && info_index_beats != expected_reads.size())
+      error($sformatf("%s: %0d index beats derived from the draws, info.txt gives %0d", name, expected_reads.size(), info_index_beats));
+    if (info_write_beats >= 0 && info_write_beats != expected_writes.size())
+      error($sformatf("%s: %0d write beats in expected.txt, info.txt gives %0d", name, expected_writes.size(), info_write_beats));
+  endfunction
+
+  // index reads in order and the vertex numbers of every draw
+  function automatic void derive_draws(string name);
+    bit [127:0] descriptor;
+    bit         index32;
+    bit [23:0]  triangles;
+    bit [39:0]  start;
+    bit [39:0]  address;
+    bit [31:0]  base_vertex;
+    bit [31:0]  index;
+    bit [127:0] beat_data;
+    longint     count;
+    bit [35:0]  last_beat;
+    bit         first;
+
+    foreach (stimulus[i]) begin
+      if (stimulus[i].kind != COMMAND_DESCRIPTOR)
+        continue;
+      reads_before.push_back(expected_reads.size());
+      descriptor = stimulus[i].data;
+      if (descriptor[1:0] != 2'd0 || descriptor[31:8] == 0)
+        continue;
+      index32 = descriptor[2];
+      triangles = descriptor[31:8];
+      start = index32 ? {descriptor[71:34], 2'b00} : {descriptor[71:33], 1'b0};
+      base_vertex = descriptor[103:72];
+      count = 3 * longint'(triangles);
+      first = 1;
+      for (longint k = 0; k < count; k++) begin
+        address = start + 40'(k * (index32 ? 4 : 2));
+        if (first || address[39:4] != last_beat) begin
+          expected_reads.push_back(address[39:4]);
+          last_beat = address[39:4];
+          first = 0;
+          if (!memory_image.exists(address[39:4])) begin
+            error($sformatf("%s: index beat %h0 of draw %0d is not in memory.txt", name, address[39:4], draw_total));
+            return;
+          end
+          beat_data = memory_image[address[39:4]];
+        end
+        index = index32 ? beat_data[address[3:0] * 8 +: 32] : 32'(beat_data[address[3:0] * 8 +: 16]);
+        vertex_in_draw[{32'(draw_total), index + base_vertex}] = 1;
+      end
+      draw_total++;
+    end
+  endfunction
+
+  function automatic bit case_exists(string name);
+    int file;
+    file = open_case_file(name, "stimulus.txt", 0);
+    if (file != 0)
+      $fclose(file);
+    return file != 0;
+  endfunction
+
+  function automatic void load_case(string name);
+    clear_case();
+    reads_before.delete();
+    read_stimulus(name);
+    read_memory(name);
+    read_vertices(name);
+    read_expected(name);
+    read_registers(name);
+    read_info(name);
+    derive_draws(name);
+    check_counts(name);
+    descriptors_sent = 0;
+    descriptor_total = 0;
+    foreach (stimulus[i])
+      if (stimulus[i].kind == COMMAND_DESCRIPTOR)
+        descriptor_total++;
+    end_frames_sent = 0;
+    frame_open = 0;
+    frame_count_seen = 0;
+    $display("case %s: %0d commands, %0d draws, %0d index beats, %0d positions, %0d write beats expected",
+             name, stimulus.size(), draw_total, expected_reads.size(), positions.size(), expected_writes.size());
+  endfunction
+
+  // a case starts from a core reset, with the models reset and loaded inside it
+  task automatic begin_case(string name);
+    assert_core_reset();
+    load_case(name);
+    release_core_reset();
+    last_traffic_cycle = cycle;
+    traffic_expected = 1;
+  endtask
+
+  task automatic compare_writes(string name);
+    bit [7:0] expected_bytes [bit [39:0]];
+    bit [7:0] actual_bytes [bit [39:0]];
+    int       shown;
+
+    if (actual_writes.size() != expected_writes.size())
+      error($sformatf("%s: %0d write beats, expected %0d", name, actual_writes.size(), expected_writes.size()));
+    foreach (expected_writes[i])
+      store_bytes(expected_bytes, expected_writes[i]);
+    foreach (actual_writes[i])
+      store_bytes(actual_bytes, actual_writes[i]);
+    shown = 0;
+    foreach (expected_bytes[address])
+      if (!actual_bytes.exists(address) || actual_bytes[address] != expected_bytes[address]) begin
+        if (shown++ < 4)
+          error($sformatf("%s: memory byte %h is %s, expected %h", name, address,
+                          actual_bytes.exists(address) ? $sformatf("%h", actual_bytes[address]) : "not written", expected_bytes[address]));
+      end
+    foreach (actual_bytes[address])
+      if (!expected_bytes.exists(address)) begin
+        if (shown++ < 8)
+          error($sformatf("%s: memory byte %h written outside the expected beats", name, address));
+      end
+  endtask
+
+  // the case ends when the block is idle, or quiet with nothing outstanding
+  task automatic finish_case(string name);
+    bit [31:0] value;
+    bit        quiet;
+
+    forever begin
+      register_read(STATUS, value);
+      quiet = cycle - last_traffic_cycle > 4000 && reads_outstanding == 0 && writes_outstanding == 0 && positions_outstanding == 0;
+      if (value[0] === 1'b0 || quiet || error_count > ERROR_LIMIT)
+        break;
+      repeat (4) @(posedge cfg_clk);
+    end
+    repeat (200) @(posedge clk);
+    traffic_expected = 0;
+
+    if (reads_outstanding != 0 || writes_outstanding != 0 || positions_outstanding != 0)
+      error($sformatf("%s: at the end %0d reads, %0d writes and %0d positions outstanding", name, reads_outstanding, writes_outstanding, positions_outstanding));
+    if (reads_seen != expected_reads.size())
+      error($sformatf("%s: %0d index beats read, expected %0d", name, reads_seen, expected_reads.size()));
+    if (descriptors_sent != descriptor_total)
+      error($sformatf("%s: %0d of %0d descriptors accepted", name, descriptors_sent, descriptor_total));
+
+    foreach (expected_registers[i]) begin
+      register_read(expected_registers[i].address, value);
+      if (value !== expected_registers[i].data)
+        error($sformatf("%s: register %h reads %h, expected %h", name, expected_registers[i].address, value, expected_registers[i].data));
+    end
+    compare_writes(name);
+
+    $display("case %s: %0d triangles, index reads from cycle %0d, last write at cycle %0d, %0d write beats",
+             name, case_triangles, first_read_cycle, last_write_cycle, actual_writes.size());
+  endtask
+
+  function automatic real triangle_rate();
+    if (first_read_cycle < 0 || last_write_cycle <= first_read_cycle)
+      return 0.0;
+    return real'(case_triangles) / real'(last_write_cycle - first_read_cycle);
+  endfunction
+
+  task automatic run_case(string name);
+    begin_case(name);
+    run_stimulus();
+    finish_case(name);
+  endtask
+
+  // register reads and ignored writes from the command processor during traffic
+  task automatic register_traffic();
+    bit [11:0] addresses [$] = '{ID, CONTROL, GRID, SCALE_X, SCALE_Y, BIAS_X, BIAS_Y, MASK_BASE_LO, MASK_BASE_HI,
+                                 BIN_BASE_LO, BIN_BASE_HI, BIN_STRIDE, STATUS, FRAME_COUNT, TRIANGLE_COUNT,
+                                 12'h00C, 12'h034, 12'h03C, 12'h04C, 12'h104, 12'hFFC};
+    bit [11:0] address;
+    bit [31:0] value;
+    bit        completed;
+    bit        write;
+    register_traffic_running = 1;
+    while (register_traffic_on) begin
+      repeat (register_random.range(1, 24))
+        @(posedge cfg_clk);
+      address = addresses[register_random.range(0, addresses.size() - 1)];
+      write = register_random.chance(25);
+      if (!register_writable(address) && address != FRAME_COUNT && write) begin
+        register_access(1, address, 32'(register_random.next()), value, completed);
+      end else begin
+        register_access(0, address, 0, value, completed);
+        if (completed)
+          check_register(address, value, "during traffic");
+      end
+    end
+    register_traffic_running = 0;
+  endtask
+
+  // runs
+  task automatic run_workload(string name, string figure, bit required);
+    real rate;
+    run_case(name);
+    rate = triangle_rate();
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (required && rate < 0.5)
+      error($sformatf("%s: %0.3f triangles a cycle, below 0.5", name, rate));
+  endtask
+
+  task automatic run_backpressure();
+    string names [$] = '{"small_draws", "dr2", "dr4", "grids"};
+    memory_backpressure = 30;
+    shader_backpressure = 30;
+    draw_gap_percent = 50;
+    foreach (names[i]) begin
+      begin_case(names[i]);
+      register_traffic_on = 1;
+      fork
+        register_traffic();
+      join_none
+      run_stimulus();
+      register_traffic_on = 0;
+      wait (!register_traffic_running);
+      finish_case(names[i]);
+    end
+  endtask
+
+  task automatic run_review();
+    string names [$] = '{"dr1", "dr2", "dr3", "dr4"};
+    for (int number = 1; case_exists($sformatf("cex_%0d", number)); number++)
+      names.push_back($sformatf("cex_%0d", number));
+    foreach (names[i])
+      run_case(names[i]);
+  endtask
+
+  // faulty responses leave the streams as they are and set STATUS.axi_error
+  task automatic run_errors();
+    string     faults [5] = '{"RRESP SLVERR", "RID 1", "RLAST low", "BRESP SLVERR", "BID 1"};
+    bit [31:0] value;
+
+    foreach (faults[i]) begin
+      begin_case("dr1");
+      foreach (expected_registers[r])
+        if (expected_registers[r].address == STATUS)
+          expected_registers[r].data |= 32'h4;
+      if (i < 3) begin
+        read_fault_beat = 5;
+        read_fault_kind = i + 1;
+      end else begin
+        write_fault_beat = 7;
+        write_fault_kind = i - 2;
+      end
+      $display("fault: %s", faults[i]);
+      run_stimulus();
+      finish_case("dr1");
+      read_fault_beat = -1;
+      write_fault_beat = -1;
+    end
+
+    // a return to a slot that is not pending is dropped and flagged
+    stray_return_tag = 40;
+    repeat (200) @(posedge clk);
+    register_read(STATUS, value);
+    if (value !== 32'h0000_0014)
+      error($sformatf("STATUS reads %h after a return to a slot that was not pending, expected 00000014", value));
+
+    // a reserved op and an empty draw change nothing but the flag
+    traffic_expected = 1;
+    last_traffic_cycle = cycle;
+    send_descriptor(128'h2);
+    repeat (100) @(posedge clk);
+    register_read(STATUS, value);
+    if (value !== 32'h0000_001C)
+      error($sformatf("STATUS reads %h after a reserved descriptor, expected 0000001C", value));
+    send_descriptor(128'h0);
+    send_descriptor(128'h1);
+    wait_idle();
+    traffic_expected = 0;
+    register_read(STATUS, value);
+    if (value !== 32'h0)
+      error($sformatf("STATUS reads %h after an empty frame, expected 0", value));
+    register_read(FRAME_COUNT, value);
+    if (value !== 32'd2)
+      error($sformatf("FRAME_COUNT reads %0d after an empty frame, expected 2", value));
+    register_read(TRIANGLE_COUNT, value);
+    if (value !== 32'd0)
+      error($sformatf("TRIANGLE_COUNT reads %0d after an empty frame, expected 0", value));
+    if (actual_writes.size() != expected_writes.size())
+      error($sformatf("%0d write beats after an empty frame, expected %0d", actual_writes.size(), expected_writes.size()));
+  endtask
+
+  bit        pending_done = 0;
+  bit        pending_completed = 0;
+  bit [31:0] pending_data = 0;
+
+  task automatic wait_mid_traffic(string when);
+    longint start;
+    start = cycle;
+    while (reads_outstanding == 0 || writes_outstanding == 0 || positions_outstanding == 0) begin
+      @(posedge clk);
+      if (cycle - start > 200_000) begin
+        error($sformatf("no cycle with reads, writes and positions outstanding %s", when));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit        completed;
+
+    // an access in the first cycle after a core reset, a write and then a read
+    core_reset();
+    register_access(1, SCALE_Y, 32'h0002_A5A5, value, completed);
+    if (!completed)
+      error("write to SCALE_Y in the first cycle after a core reset not completed");
+    register_read(SCALE_Y, value);
+    check_register(SCALE_Y, value, "after a write in the first cycle after a core reset");
+    core_reset();
+    register_access(0, ID, 0, value, completed);
+    if (!completed || value !== ID_VALUE)
+      error($sformatf("read of ID in the first cycle after a core reset gave %h", value));
+    check_reset_values("after a core reset");
+
+    // traffic to interrupt
+    response_delay = 40;
+    begin_case("workload16");
+    fork
+      run_stimulus();
+    join_none
+    wait_mid_traffic("before stopping the command processor");
+    abort_stimulus = 1;
+    wait (!stimulus_running);
+    abort_stimulus = 0;
+    wait_mid_traffic("before the core reset");
+
+    // a write pending through the reset is performed after it
+    pending_done = 0;
+    fork
+      begin
+        register_access(1, BIAS_X, 32'h0001_2345, pending_data, pending_completed);
+        pending_done = 1;
+      end
+    join_none
+    wait (reg_req === 1'b1);
+    #(0.1);
+    $display("core reset at cycle %0d with %0d reads, %0d writes and %0d positions outstanding",
+             cycle, reads_outstanding, writes_outstanding, positions_outstanding);
+    if (reads_outstanding == 0 || writes_outstanding == 0 || positions_outstanding == 0)
+      error("core reset not in mid-traffic");
+    rst_n = 0;
+    traffic_expected = 0;
+    for (int i = 0; i < 1024; i++)
+      register_shadow[i] = 0;
+    response_delay = 2;
+    load_case("reset_after");
+    release_core_reset();
+    if (pending_done)
+      error("register write acknowledged during the core reset");
+    wait (pending_done);
+    if (!pending_completed)
+      error("register write pending through the core reset not completed");
+    register_read(BIAS_X, value);
+    if (value !== 32'h0001_2345)
+      error($sformatf("BIAS_X reads %h after a write pending through the core reset, expected 00012345", value));
+    register_write(BIAS_X, 0);
+    check_reset_values("after the core reset in mid-traffic");
+
+    last_traffic_cycle = cycle;
+    traffic_expected = 1;
+    run_stimulus();
+    finish_case("reset_after");
+  endtask
+
+  // an access cut by a configuration reset, then one in the first cycle after it
+  task automatic interrupted_access(bit write, bit [11:0] address, int edges, bit [11:0] next_address);
+    bit [31:0] value;
+    bit        completed;
+    int        waited;
+
+    acquire_register_port();
+    @(posedge cfg_clk);
+    while (reg_ack !== 1'b0)
+      @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = register_shadow[address[11:2]];
+    reg_req = 1;
+    if (edges > 0) begin
+      repeat (edges) @(posedge cfg_clk);
+    end else begin
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT_EDGES);
+      if (reg_ack !== 1'b1)
+        error($sformatf("register access to %h not acknowledged before the configuration reset", address));
+    end
+
+    #(1.0);
+    cfg_rst_n = 0;
+    reg_req = 0;
+    repeat (CFG_RESET_EDGES) @(posedge cfg_clk);
+    if (reg_ack !== 1'b0)
+      error("reg_ack high at the end of a configuration reset");
+    #(1.3);
+    cfg_rst_n = 1;
+
+    register_transfer(0, next_address, 0, value, completed);
+    if (!completed)
+      error($sformatf("read of %h in the first cycle after a configuration reset not completed", next_address));
+    else
+      check_register(next_address, value, "in the first cycle after a configuration reset");
+    release_register_port();
+    $display("configuration reset at cycle %0d, %0d edges into an access (write %0d) to %h", cycle, edges, write, address);
+  endtask
+
+  task automatic run_cfg_reset();
+    bit [31:0] value;
+
+    // stalls stretch the short case over all five resets
+    memory_backpressure = 50;
+    shader_backpressure = 50;
+    begin_case("reset_after");
+    fork
+      run_stimulus();
+    join_none
+    wait (positions_outstanding != 0 || reads_outstanding != 0);
+
+    interrupted_access(0, BIN_STRIDE, 1, ID);
+    interrupted_access(0, ID, 2, BIN_STRIDE);
+    interrupted_access(1, GRID, 3, SCALE_X);
+    interrupted_access(1, MASK_BASE_LO, 0, ID);
+    interrupted_access(0, SCALE_Y, 0, BIAS_Y);
+    if (reads_outstanding == 0 && positions_outstanding == 0 && writes_outstanding == 0)
+      $display("note: traffic had ended by the last configuration reset");
+
+    // a write in the first cycle after a configuration reset
+    acquire_register_port();
+    #(1.0);
+    cfg_rst_n = 0;
+    repeat (CFG_RESET_EDGES) @(posedge cfg_clk);
+    #(1.3);
+    cfg_rst_n = 1;
+    begin
+      bit completed;
+      register_transfer(1, CONTROL, register_shadow[CONTROL[11:2]], value, completed);
+      if (!completed)
+        error("write in the first cycle after a configuration reset not completed");
+    end
+    release_register_port();
+
+    wait (!stimulus_running);
+    finish_case("reset_after");
+    foreach (register_shadow[word])
+      if (register_writable(12'(word * 4))) begin
+        register_read(12'(word * 4), value);
+        check_register(12'(word * 4), value, "after configuration resets");
+      end
+  endtask
+
+  task automatic run_registers();
+    bit [11:0] writable [$] = '{CONTROL, GRID, SCALE_X, SCALE_Y, BIAS_X, BIAS_Y, MASK_BASE_LO, MASK_BASE_HI,
+                                BIN_BASE_LO, BIN_BASE_HI, BIN_STRIDE};
+    bit [11:0] read_only [$] = '{ID, STATUS, FRAME_COUNT, TRIANGLE_COUNT};
+    bit [11:0] unlisted [$] = '{12'h00C, 12'h034, 12'h038, 12'h03C, 12'h04C, 12'h050, 12'h0FC, 12'h100,
+                                12'h404, 12'h808, 12'hC40, 12'hFFC};
+    bit [31:0] patterns [$] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    bit [31:0] value;
+
+    check_reset_values("after reset");
+
+    foreach (patterns[p])
+      foreach (writable[i]) begin
+        register_write(writable[i], patterns[p]);
+        register_read(writable[i], value);
+        check_register(writable[i], value, "after a write");
+      end
+
+    // distinct values show any aliasing between registers
+    foreach (writable[i])
+      register_write(writable[i], 32'h1357_9BDF * (i + 1));
+    foreach (unlisted[i]) begin
+      register_write(unlisted[i], 32'hFFFF_FFFF);
+      register_read(unlisted[i], value);
+      if (value !== 0)
+        error($sformatf("unlisted register %h reads %h", unlisted[i], value));
+    end
+    foreach (read_only[i])
+      register_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (writable[i]) begin
+      register_read(writable[i], value);
+      check_register(writable[i], value, "after writes elsewhere");
+    end
+    foreach (read_only[i]) begin
+      register_read(read_only[i], value);
+      if (value !== (read_only[i] == ID ? ID_VALUE : 32'h0))
+        error($sformatf("read-only register %h reads %h after a write", read_only[i], value));
+    end
+
+    // bits 1:0 of the address are ignored
+    register_write(CONTROL | 12'h3, 32'h1);
+    register_read(CONTROL | 12'h2, value);
+    if (value !== 32'h1)
+      error($sformatf("CONTROL reads %h through byte address 006 after a write to 007", value));
+    register_read(ID | 12'h1, value);
+    if (value !== ID_VALUE)
+      error($sformatf("ID reads %h through byte address 001", value));
+
+    run_case("registers");
+  endtask
+
+  // run selection
+  initial begin
+    bit [63:0] seed;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_root));
+    seed = bench_seed();
+    random = new(seed, 64'h636f_6d6d_616e_64);
+    register_random = new(seed, 64'h7265_6769_7374_6572);
+    error_count = 0;
+    clear_case();
+    for (int i = 0; i < 1024; i++)
+      register_shadow[i] = 0;
+
+    // both domains in reset at start, with a falling edge for the asynchronous assertion
+    #(DRIVE_DELAY);
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(period_ns / 4.0);
+    cfg_rst_n = 1;
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    run_start_cycle = cycle;
+
+    case (test_name)
+      "workload":     run_workload("workload16", "triangles_per_cycle", 1);
+      "workload32":   run_workload("workload32", "triangles_per_cycle_32", 0);
+      "backpressure": run_backpressure();
+      "cases": begin
+        run_case("fp_special");
+        run_case("grids");
+        run_case("small_draws");
+        run_case("overflow");
+      end
+      "full_grid":    run_workload("full_grid", "full_grid_triangles_per_cycle", 0);
+      "review":       run_review();
+      "core_reset":   run_core_reset();
+      "cfg_reset":    run_cfg_reset();
+      "registers":    run_registers();
+      "errors":       run_errors();
+      default:        finish_fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
