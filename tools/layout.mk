@@ -1,0 +1,59 @@
+BUILD ?= build
+LAYOUT := $(BUILD)/layout
+PNR ?= laypnr -no_init -exit
+PICTURE_TOOL ?= openroad
+LAYOUT_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NETLIST ?= $(BUILD)/synth/mangalore_bin.v
+SDC ?= constraints/func.sdc
+
+export PLATFORM_DIR LAYOUT_THREADS
+export LAYOUT_DIR = $(abspath $(LAYOUT))
+export LAYOUT_NETLIST = $(abspath $(NETLIST))
+export LAYOUT_SDC = $(abspath $(SDC))
+
+.PHONY: floorplan global_place place place_check layout-inputs
+
+# a stage reruns only when the content of its inputs changes: its stamp holds their
+# checksums and gets a new date only when one of them differs
+define layout_stage
+$(LAYOUT)/$(1).stamp: $(2) layout-inputs
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@echo "threads $(LAYOUT_THREADS) platform $(PLATFORM_DIR)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).stamp
+	$(PNR) flow/$(3).tcl > $(LAYOUT)/$(1).log 2>&1 || \
+	  { rm -f $$@; tail -30 $(LAYOUT)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl flow/kit.tcl $(NETLIST),floorplan))
+$(eval $(call layout_stage,1_2_scan_swap,flow/scan_swap.tcl flow/kit.tcl $(LAYOUT)/1_1_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,1_3_pins,flow/pins.tcl flow/kit.tcl $(LAYOUT)/1_2_scan_swap.odb,pins))
+$(eval $(call layout_stage,1_floorplan,flow/pdn.tcl flow/kit.tcl $(LAYOUT)/1_3_pins.odb,pdn))
+$(eval $(call layout_stage,2_1_global_place,flow/global_place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/1_floorplan.odb,global_place))
+$(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_1_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,2_place,flow/place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_2_scan_stitch.odb,place))
+
+# the router's database is unreadable for the picture tool, so it reads the DEF
+$(LAYOUT)/place.png: $(LAYOUT)/2_place.odb flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE=$(LAYOUT_DIR)/place_full.png \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LAYOUT)/place_picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT)/place_picture.log; exit 1; }
+	python3 flow/shrink_picture.py $(LAYOUT)/place_full.png $@
+
+# each stage writes its DEF beside its database
+$(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+global_place: $(LAYOUT)/2_1_global_place.odb
+place: $(LAYOUT)/2_place.odb $(LAYOUT)/place.png place_check
+
+place_check: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/2_place.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(LAYOUT_DIR)/1_floorplan.odb $(PNR) flow/check_placed.tcl \
+	  > $(LAYOUT)/check_floorplan.log 2>&1; status=$$?; grep '^check' $(LAYOUT)/check_floorplan.log; \
+	  test $$status -eq 0
+	CHECK_STAGE=placed CHECK_DB=$(LAYOUT_DIR)/2_place.odb $(PNR) flow/check_placed.tcl \
+	  > $(LAYOUT)/check_placed.log 2>&1; status=$$?; grep '^check' $(LAYOUT)/check_placed.log; \
+	  test $$status -eq 0

@@ -1,0 +1,70 @@
+SHELL = /bin/bash
+
+BUILD ?= build
+
+SYNTH = gatesyn
+PNR = laypnr -no_init -exit
+SIM = poppy sim
+EQUIV = eqcheck
+
+TOP ?= mangalore_bin
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_PARAMETERS ?=
+
+# slow corner of the kit, RVT and LVT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_VT ?= RVT LVT
+CELL_GROUPS = INVBUF SIMPLE AO OA SEQ
+SLOW_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+VT_TAG = $(patsubst %VT,%,$(SYNTH_VT))
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,$(VT_TAG),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+SYNTH_OUT = $(BUILD)/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_NETLIST = $(SYNTH_OUT)/$(TOP).v
+
+.PHONY: synth equivalence
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl
+	mkdir -p $(SYNTH_OUT)
+	SYNTH_DIR=$(SYNTH_OUT) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH) --run-record $(SYNTH_OUT)/run.json tools/synthesis.tcl 2>&1 | tee $(SYNTH_OUT)/synthesis.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# equivalence of a netlist with the RTL
+# the checker refuses paths through links and inputs beside its job, so it runs in the real folder
+# with every input one level below
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_OUT = $(BUILD)/equivalence
+EQUIV_PORTS_REMOVED = scan_out
+
+equivalence: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_OUT)
+	mkdir -p $(EQUIV_OUT)/in/lib
+	$(SYNTH) ref --top $(TOP) $(addprefix -G,$(SYNTH_PARAMETERS)) \
+		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+		$(addprefix --remove-port ,$(EQUIV_PORTS_REMOVED)) \
+		--findings $(EQUIV_OUT)/in/reference.found -o $(EQUIV_OUT)/in/reference.v $(RTL_FILES)
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_OUT)/in/netlist.v $(EQUIV_PORTS_REMOVED)
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
+	for lib in $(SLOW_LIBS) $(MACRO_LIBS); do \
+		name=$$(basename $$lib .gz); \
+		case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_OUT)/in/lib/$$name ;; *) cp $$lib $(EQUIV_OUT)/in/lib/$$name ;; esac; \
+	done
+	cp tools/equivalence.yaml $(EQUIV_OUT)/job.yaml
+	echo "liberty_files: [$$(cd $(EQUIV_OUT) && ls in/lib/*.lib | paste -sd, | sed 's/,/, /g')]" >> $(EQUIV_OUT)/job.yaml
+	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV) --config job.yaml 2>&1 | tee equivalence.log; \
+	test $${PIPESTATUS[0]} -eq 0
