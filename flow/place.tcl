@@ -54,6 +54,7 @@ puts "placement: $slvt SLVT cells, [format %.2f [expr {100.0 * $slvt / $cells}]]
 
 write_db $layout/2_place.odb
 write_def $layout/2_place.def
+write_verilog $layout/2_place.v
 
 # reports at the slow corner
 estimate_parasitics -placement

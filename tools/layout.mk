@@ -43,8 +43,9 @@ $(LAYOUT)/place.png: $(LAYOUT)/2_place.odb flow/picture.tcl flow/shrink_picture.
 	  { tail -20 $(LAYOUT)/place_picture.log; exit 1; }
 	python3 flow/shrink_picture.py $(LAYOUT)/place_full.png $@
 
-# each stage writes its DEF beside its database
+# each stage writes its DEF beside its database, placement its netlist too
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
+$(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb ;
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 global_place: $(LAYOUT)/2_1_global_place.odb

@@ -48,19 +48,23 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl
 # the checker refuses paths through links and inputs beside its job, so it runs in the real folder
 # with every input one level below
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_OUT = $(BUILD)/equivalence
+EQUIV_OUT ?= $(BUILD)/equivalence
 EQUIV_PORTS_REMOVED = scan_out
+
+# placement repair may use SLVT cells, so the check reads every flavour
+EQUIV_VT = RVT LVT SLVT
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 equivalence: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_OUT)
 	mkdir -p $(EQUIV_OUT)/in/lib
 	$(SYNTH) ref --top $(TOP) $(addprefix -G,$(SYNTH_PARAMETERS)) \
-		$(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+		$(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_LIBS)) \
 		$(addprefix --remove-port ,$(EQUIV_PORTS_REMOVED)) \
 		--findings $(EQUIV_OUT)/in/reference.found -o $(EQUIV_OUT)/in/reference.v $(RTL_FILES)
 	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_OUT)/in/netlist.v $(EQUIV_PORTS_REMOVED)
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
-	for lib in $(SLOW_LIBS) $(MACRO_LIBS); do \
+	for lib in $(EQUIV_LIBS) $(MACRO_LIBS); do \
 		name=$$(basename $$lib .gz); \
 		case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_OUT)/in/lib/$$name ;; *) cp $$lib $(EQUIV_OUT)/in/lib/$$name ;; esac; \
 	done
@@ -68,3 +72,8 @@ equivalence: $(EQUIV_NETLIST)
 	echo "liberty_files: [$$(cd $(EQUIV_OUT) && ls in/lib/*.lib | paste -sd, | sed 's/,/, /g')]" >> $(EQUIV_OUT)/job.yaml
 	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV) --config job.yaml 2>&1 | tee equivalence.log; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# the last netlist of the placement flow against the RTL
+.PHONY: equivalence-placed
+equivalence-placed: $(BUILD)/layout/2_place.v
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/layout/2_place.v EQUIV_OUT=$(BUILD)/equivalence_placed
