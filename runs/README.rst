@@ -30,3 +30,13 @@ um2.
      - not routed
      - 16,157
      - ``001-first-placement.rst``
+   * - 002
+     - 6bc7414
+     - placement
+     - +41
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - not routed
+     - 15,784
+     - ``002-placement-repair.rst``

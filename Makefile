@@ -1,0 +1,42 @@
+SHELL = /bin/bash
+BUILD ?= build
+export BUILD
+
+TOP = mangalore_bin
+CONFIG = signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+
+include tools/synthesis.mk
+include tools/layout.mk
+include model/murphi/model.mk
+
+.PHONY: all model-test cases-check bench early placed-check ci signoff clean
+
+all: place
+
+# reference model and its cases
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+# testbench on the RTL, through sign-off's function group
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# constraints and taps of the placed design
+early: $(LAYOUT)/2_place.def
+	signoff run $(CONFIG) --early $(LAYOUT)/2_place.def --out $(BUILD)/signoff/early
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*

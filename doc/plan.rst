@@ -1,0 +1,158 @@
+Mangalore-BIN implementation plan
+=================================
+
+Mangalore-BIN is hardened as one flat ASAP7 macro, ``mangalore_bin``, with four
+256 x 64 single-port SRAMs for the position cache and four 64 x 64 two-port
+register files for the corner-turn. This document derives the outline, the
+floorplan, the clock and power structure and the port budgets from the data
+flow and the specification's targets. The function is in the specification
+(``doc/specification.rst``).
+
+The block is not partitioned. The two single-cycle paths of the specification
+(the cache read with tag compare and bank select, and the window placement with
+the column write) would cross any partition boundary, so flat timing across a
+hierarchy does not apply here.
+
+Size
+----
+
+The first estimate, 50,000 placed cells with about 17,600 flip-flops, came
+from the plan's unit estimates. The first synthesis of the complete RTL gave
+90,911 cells with 21,975 flip-flops and an area of 17,901 um2 at the slow
+corner, and placement holds about 94,000 cells without taps. The cache
+control (``ifc`` and ``pcache``, about 44,000 cells with 10,600 flip-flops)
+and the corner-turn with the packer (about 17,000 cells with 7,100
+flip-flops) are twice their estimates: the slot states, the triangle queue
+with its lock comparators, the 128 write pointers and the 128-bit staging of
+the packer were estimated at the size of their storage alone. The estimate is
+corrected to about 95,000 placed cells. No logic is added or removed to reach
+a size. The window, the sizing parameter, stays at 4 x 2: at 2 x 2 it saves
+about 1,300 cells and at 4 x 4 it adds about 1,600, which does not bring the
+count near the first estimate either way.
+
+Outline
+-------
+
+The outline is a rectangle of 1.5:1 at 47 % starting utilization. The
+floorplan stage computes it from the synthesized netlist, counting every
+flip-flop at the size of its scan twin, and adds the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells at scan size
+     - 15,574
+   * - four ``fakeram_256x64`` (16.72 x 42 um)
+     - 2,809
+   * - four ``fakeregfile_64x64`` (8.36 x 28 um)
+     - 936
+   * - core at 47 %
+     - 41,106
+   * - core, 1.5 : 1
+     - 248.3 x 165.5 um
+
+The outline is fixed at RTL freeze from the frozen synthesis.
+
+Floorplan
+---------
+
+Data flows from west to east. Position returns and vertex requests enter on
+the west edge, the cache banks sit west of the middle, setup and the bin
+tester follow, and the corner-turn, the packer and the AXI registers sit at
+the east edge beside the memory port. The regions of the plan are scaled with
+the core width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (share of the core width)
+     - contents
+   * - 0 to 24 %
+     - position return and vertex request registers, ``xform``
+   * - 24 to 51 %
+     - cache banks 0 and 2 on the north edge, 1 and 3 on the south edge,
+       pins facing a 22 um access channel that holds ``pcache``'s select and
+       compare; the gap between the rows carries east-west wiring
+   * - 51 to 70 %
+     - ``ifc`` slot states and triangle queue, ``setup``, ``bintest``
+   * - 70 to 100 %
+     - ``cturn`` column buffers, the four corner-turn macros stacked with
+       their pins facing west, ``packer``, index buffer and AXI registers
+
+Macros obstruct M1 to M4, so M5 to M7 cross them. Every macro has a halo of
+2.16 um, and the rows are cut around it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+   * - ``m_axi_*``
+     - east
+   * - ``vreq_*``, ``pret_*``
+     - west
+   * - ``draw_*``
+     - south
+   * - ``reg_*``
+     - south, next to the clock corner
+   * - ``clk``
+     - south-west corner
+   * - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``, ``scan_en``
+     - south
+   * - ``scan_in``, ``scan_out``
+     - north
+
+Port budgets
+------------
+
+Every port is registered at the block edge. The budgets count from the mean
+clock arrival at the registers. For the AXI port, 470 ps of the 937.5 ps
+period are outside, 28 ps go to setup uncertainty, 5 % of the remaining path
+to derates and up to 30 ps to the spread of the port registers about the mean
+arrival, so about 350 ps remain for the wire and buffer between the pin and
+its register. The west edge (375 ps outside) and the south edge (420 ps)
+leave more. The register port has 2.0 ns of its 5.0 ns clock outside.
+
+Clocks
+------
+
+``clk`` enters at the south-west corner, where the GPU clock spine ends. Most
+flip-flops and all twelve macro clock pins lie east of the cache channel, so
+a trunk with double width and spacing runs on the upper layers from the pin to
+a root near the flip-flops' centre of mass, and a balanced tree fans out from
+there to the clock gates, flip-flops and macro clock pins. The target is at
+most 350 ps of insertion delay and 80 ps of skew at every corner.
+
+``cfg_clk`` clocks only the register port's front end. In test mode a clock
+multiplexer built of kit cells hands that domain ``clk``, so that every
+scanned flip-flop shifts on one clock. The two reset synchronisers keep their
+asynchronous-reset flip-flops, which have no scan twin in the kit, so they are
+not on a chain; test mode bypasses them.
+
+Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``. Each wide register bank with one enable has
+its own gate: index buffer beats, queue entries, overflow entries, column
+buffers, write pointers and the pipeline stages of setup.
+
+Scan
+----
+
+Every flip-flop but the four of the reset synchronisers is swapped for its
+scan twin after the floorplan, and the flip-flops are stitched by location
+after the first global placement into 16 chains whose lengths differ by at
+most one. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
+
+Power grid
+----------
+
+Rails run on M1 and M2, and straps on M5, M6 and M7 (10.8 um pitch on M5 and
+M6, 21.6 um on M7) tap down from a mesh on M8 and M9 at a 21.6 um pitch. The
+supply pins of the block are the M9 straps, where the GPU top's grid
+connects. No signal is routed above M7. The macros connect from their M4 pins
+to M5 straps at a 2.16 um pitch over them. The static drop target is 2 % of the supply on
+each rail, measured from the M9 pins.

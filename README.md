@@ -1,0 +1,71 @@
+# Mangalore-BIN
+
+Mangalore-BIN is the position-only binner of the GPU front end. It reads a
+draw's index buffer over AXI, looks each vertex up in a 1,024-entry position
+cache, requests missing positions from the shader cluster, snaps the returned
+clip-space positions to signed 14.4 screen coordinates, sets up and culls each
+triangle, tests it against a grid of up to 128 bins and writes one visibility
+stream per bin. It is hardened as one flat ASAP7 macro at 1066.7 MHz
+(937.5 ps) with four 256 x 64 cache banks and four 64 x 64 corner-turn
+register files.
+
+![placed layout](runs/place.png)
+
+The block is **not signed off**. It is placed with setup met at the slow
+corner; the clock tree, routing, GDS and a whole sign-off run are the next
+work, and the open items stand in `signoff/pending`.
+
+## Targets and results
+
+Each figure names the commit and the run that gave it. Runs are recorded in
+`runs/`; the bench runs are those of `design.json`.
+
+| target (specification) | limit | measured | commit, run |
+|---|---|---|---|
+| core clock | 937.5 ps | 937.5 ps in every run | all |
+| setup at SS, 0.63 V, 100 C, OCV, after placement | no violation | +41 ps worst, 0 TNS (ideal clocks, placement parasitics) | 6bc7414, run 002 |
+| setup and hold, extracted, SS and FF | no violation | not yet routed | open |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.441 | 2cce75d, bench run `workload` |
+| latency without contention | at most 9 cycles | 8 cycles plus one per extra window; the latency assertion holds in every bench run | 2cce75d, all bench runs |
+| outline | 1.5 : 1 at 47 % starting utilization | 246.7 x 164.4 um, 47.0 % | 6bc7414, run 002 |
+| signal layers | M1 to M7 | M1 to M7 (placed-design check) | 6bc7414, run 002 |
+| SLVT share | at most 28 % of cells | 7.1 % after placement | 6bc7414, run 002 |
+| clock insertion delay, skew | at most 350 ps, 80 ps | no tree yet | open |
+| static IR drop | at most 2 % per rail | not analysed yet | open |
+| placed cells | about 50,000 (estimate) | 93,672; the estimate is corrected in `doc/plan.rst` | 6bc7414, run 002 |
+| scan | 16 balanced chains | 16 chains of 1,331 and 1,332 flops | 6bc7414, run 002 |
+
+## Status
+
+Closed: the RTL of every unit, the protocol models of the position cache, the
+reference model and its cases, the testbench with nine of its ten runs
+passing, constraints for both modes, synthesis, and placement with setup met
+and the floorplan and scan checks passing.
+
+Open: the workload's rate (0.441 against 0.5), the clock tree, routing, GDS,
+power and IR drop, and the whole sign-off run.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, cases up to date, the bench through sign-off's function checks, synthesis, placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off checks of the placed design |
+| `make` | synthesis and placement into `build/` |
+| `make model` | the protocol models of the position cache (outside CI, about three minutes) |
+| `make signoff` | the whole sign-off run |
+
+The project needs the installed `signoff` command, which is the project's
+sign-off, and the flow's tools listed with their versions in
+`tools/README.rst`, with Verilator, rumur, KLayout and Python 3.11 with pytest.
+`build/` may be a link to a cache folder; every result is rebuilt from the
+committed files.
+
+## Documents
+
+- `doc/specification.rst`: the function, bit for bit
+- `doc/interface.rst`: ports and registers
+- `doc/units.rst`: units and their interfaces
+- `doc/plan.rst`: size, outline, floorplan, clocks, scan and power grid
+- `doc/cache_protocol.rst`: the protocol models and what they decided
+- `doc/design_review.rst`: the review's findings and what covers each
+- `tb/README.rst`, `tests/cases/README.rst`, `tools/README.rst`, `runs/README.rst`
