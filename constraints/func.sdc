@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # functional mode
 # test_mode low keeps cfg_clk on the configuration registers through the clock mux
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low opens the clock gates to their enables and selects the data pins of the scan flops
+# scan_en low leaves the clock gates to their enables and selects the data pins of the scan flops
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
