@@ -3,8 +3,12 @@ Mangalore-BIN interface
 
 ``mangalore_bin`` has five interfaces on the core clock, a register port on the
 configuration clock, and test ports. Every input and output of an interface
-is registered at the block edge. Behaviour behind the ports is defined in the
-specification (``doc/specification.rst``).
+is registered at the block edge, with one exception: the ready of an output
+channel (``m_axi_arready``, ``m_axi_awready``, ``m_axi_wready``, ``vreq_ready``)
+enables that channel's output register through one gate in the same cycle,
+because a ready held over to the next cycle would let one transfer be taken
+twice. Behaviour behind the ports is defined in the specification
+(``doc/specification.rst``).
 
 Ports
 -----
