@@ -12,6 +12,7 @@ PYTHON ?= python3
 include tools/synthesis.mk
 include tools/layout.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 .PHONY: all model-test cases-check bench early placed-check ci signoff clean
 

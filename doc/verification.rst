@@ -1,0 +1,201 @@
+Verification
+============
+
+The block is signed off by the ``signoff`` command and by a few checks of the
+project's own, which cover the targets of the specification that the command
+does not measure. ``make own-checks`` runs them all on an existing build and
+rebuilds nothing. Each check reads the build named by ``BUILD`` and writes
+only below ``CHECKS_OUT`` (by default ``$(BUILD)/checks``), so a build that
+belongs to someone else can be checked read-only::
+
+    make own-checks BUILD=/path/to/build CHECKS_OUT=/path/to/own/folder
+
+Every check also runs alone as a make target. A check fails when it cannot
+run: a missing database, netlist or chain list, a simulator crash, a run that
+prints no verdict or a line that cannot be read is a failure, never a pass.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+   * - ``scan-shift``
+     - the final netlist (``6_final.v``, else ``2_place.v``) and ``chains.txt``
+     - every chain returns a 64-bit pattern at ``scan_out[i]`` exactly its
+       length after ``scan_in[i]``, with the derived polarity and no unknown bit
+   * - ``four-state``
+     - the RTL, the synthesized netlist and the final netlist
+     - the bench's ``registers`` and ``core_reset`` runs print ``BENCH PASS``
+       in the four-state simulator
+   * - ``targets``
+     - ``1_floorplan.odb`` and the final database (``6_final.odb``, else
+       ``2_place.odb``)
+     - outline, utilization, chain balance and SLVT share are within the
+       specification's targets
+   * - ``latency``
+     - the RTL with ``tests/latency/latency_monitor.sv`` bound into ``cturn``
+     - every bench run passes, at least one triangle reaches the latency
+       assertion and none exceeds its bound
+   * - ``clock``
+     - the final database
+     - insertion delay and skew of ``clk`` are within the specification's
+       limits at the slow and the fast corner
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high and
+shifts at 100 MHz (10 ns) through all 16 chains at once. Each chain gets
+alternating bits with a marker of three ones at a place of its own, because a
+plain alternating pattern shifted by one place looks the same as an inverted
+one. Its length comes from ``chains.txt``. ``scripts/scan_chains.py`` derives
+the polarity by walking the netlist from ``scan_in[i]`` to ``scan_out[i]``: a
+chain inverts once for every flip-flop, since ``SDFH`` has only ``QN``, and
+once for every inverter that timing repair placed on the scan path.
+
+Combinational cells use the kit's Verilog models. The kit has models only for
+the RVT flavour, so the make rule copies them under the LVT and SLVT names into
+``CHECKS_OUT``. The sequential cells (scan and plain flip-flops, the clock gate
+and the reset flip-flop) use ``tests/netlist/sequential_cells.sv`` instead.
+The kit's models update their state through primitives in the same region as
+the gates of the clock path, so at zero delay a flip-flop behind a clock gate
+or the clock multiplexer could capture the new value of its predecessor.
+
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``tb/port_checker.sv`` already fails a run when a control output (every valid
+and ready, ``reg_ack`` and the AXI valids) is unknown after the reset has
+acted. The check runs the bench's ``registers`` and ``core_reset +seed=3``
+runs in the four-state simulator, on the RTL and on both netlists with the
+cell models above. ``scripts/bench_runs.py`` passes a run only on an exit
+code of 0, a ``BENCH PASS`` line and no ``BENCH FAIL`` or error line, because
+a failed bench check is printed and does not change the exit code.
+
+Targets
+~~~~~~~
+
+``flow/check_placed.tcl`` is reused on both databases: on the floorplan it
+gives the aspect ratio and the starting utilization, and on the final
+database the aspect ratio and the chain lengths and wiring. All its other
+floorplan checks run too and must pass. ``scripts/targets.tcl`` adds the SLVT
+share, counted over logic cells (taps, fillers and decaps left out), and the
+utilization after placement, which has no limit and is printed only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - aspect ratio of the core
+     - 1.5 : 1, within 0.01
+   * - utilization at the floorplan
+     - 47 %, within 2 points
+   * - chains
+     - 16, lengths differing by at most one flip-flop
+   * - SLVT share
+     - at most 28 % of the cells
+
+Latency
+~~~~~~~
+
+The latency requirement is checked by the assertion ``latency_bound`` in
+``rtl/cturn.sv``, which fires when a triangle that met no contention reaches
+the column later than eight cycles plus one for each window beyond the first.
+A fired assertion fails the run in both simulators and in the sign-off
+command's bench check. An assertion that is never evaluated proves nothing,
+so the check binds a monitor to ``cturn`` that counts, in every bench run, the
+triangles that reach the assertion with their fast mark and the worst
+latency among them. It fails when no triangle is counted.
+
+Clock tree
+~~~~~~~~~~
+
+The check runs ``flow/clock_report.tcl`` on the final database at both
+corners. It reports insertion delay and skew of ``clk`` over every register
+and macro clock pin, against the specification's 350 ps and 80 ps.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scan-shift``
+     - a copy of ``chains.txt`` with the last flip-flop of chain 3 removed
+     - ``SCAN FAIL 3 bits differ or are unknown`` (bit 0 unknown, bits 24 and
+       25 of the marker wrong), exit 1
+   * - ``four-state``
+     - a copy of the bench that forces ``draw_valid`` to x after 12 us
+     - ``control outputs unknown: x0101001`` on ``draw_ready``, run failed
+   * - ``targets``
+     - a copy of the placed database with every third cell swapped to SLVT
+     - ``target slvt_share: FAIL, 35636 of 93672 cells, 38.04 %``
+   * - ``targets``
+     - a build folder without databases
+     - ``targets: FAIL, .../1_floorplan.odb is missing``
+   * - ``latency``
+     - the committed RTL
+     - fails: no triangle reaches the assertion (see Results)
+
+The latency monitor was also run with its fast-mark condition removed in a
+copy, so that it counted every triangle of the ``cases`` run: 2,157 were
+counted, 128 of them over the bound, and the run failed.
+
+Results
+-------
+
+The checks were run on a placed build (``2_place``, 93,672 cells) without a
+clock tree. The clock check was run on a separate build that had reached
+``3_cts`` with placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift``
+     - pass, 16 chains of 1,331 and 1,332 flip-flops, 64 bits compared on
+       each, 1,396 cycles
+   * - ``four-state``
+     - pass, both runs on the RTL, the synthesized and the placed netlist
+   * - ``targets``
+     - pass: core 246.67 x 164.43 um (1.500 : 1), 47.42 % at the floorplan,
+       48.56 % after placement, chains of 1,331 and 1,332, SLVT 7.07 %
+       (6,618 of 93,672 cells)
+   * - ``latency``
+     - fail: none of 13,995 triangles in the ten runs reached the assertion
+       with its fast mark, and the ``workload`` run fails
+   * - ``clock``
+     - fails on the placed build, which has no final database. On the ``3_cts``
+       database: 289.4 ps and 21.1 ps at the slow corner, 187.1 ps and
+       18.2 ps at the fast corner
+
+Every triangle of the bench is counted as having met contention, so the
+latency assertion has not yet been evaluated in any run. Until a run sends
+triangles down the fast path, the latency target is not verified. The
+``workload`` run also fails its frame-order check (``descriptor 2 began a
+frame before the last one completed``) besides the rate of 0.441 triangles a
+cycle, in the four-state simulator and in Verilator alike.
+
+Checks of the sign-off command
+------------------------------
+
+The ``signoff`` command makes all other checks, and the project writes no
+copy, wrapper or test of them: the bench on the RTL and the netlists,
+coverage, mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at both corners, clock skew at the port registers, port budgets,
+slew, capacitance and fanout, placement, routing, antennas, the power grid,
+power, static IR drop, DRC and LVS.
+
+Flat timing across a hierarchy does not apply. ``mangalore_bin`` is one flat
+block with no partition, so there is no level below it to time.

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+TIME_LIMIT = 300
+LATENCY = re.compile(r"^LATENCY triangles (\d+) checked (\d+) late (\d+) worst (-?\d+)$", re.M)
+
+
+def sources(design, replaced, extra, netlist, cells):
+    if netlist:
+        models = ["tests/netlist/sequential_cells.sv"] + sorted(str(path) for path in Path(cells).glob("*.v"))
+        if len(models) == 1:
+            raise SystemExit(f"bench runs: FAIL, no cell models in {cells}")
+        design_files = models + [f"sim/{macro}.sv" for macro in design["macros"]] + [netlist]
+    else:
+        design_files = design["files"] + sorted(str(path) for path in Path("sim").glob("*.sv"))
+    files = design["bench"]["files"] + extra + design_files
+    return [replaced.get(name, name) for name in files]
+
+
+def run_name(plusargs):
+    return re.sub(r"[^A-Za-z0-9=]+", "_", plusargs.replace("+", " ").strip())
+
+
+# a failed bench check is printed and leaves the exit code at 0, so the log is read too
+def judge(log, status):
+    if status != 0:
+        return f"exit code {status}"
+    if re.search(r"^BENCH FAIL.*$", log, re.M):
+        return re.search(r"^BENCH FAIL.*$", log, re.M).group(0)
+    if re.search(r"^ERROR", log, re.M):
+        return re.search(r"^ERROR.*$", log, re.M).group(0)
+    if not re.search(r"^BENCH PASS$", log, re.M):
+        return "no BENCH PASS"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--run", action="append", help="plusargs of one run; default: every run of design.json")
+    parser.add_argument("--extra", action="append", default=[], help="a further source file")
+    parser.add_argument("--replace", action="append", default=[], help="FILE=COPY, a changed copy of a source")
+    parser.add_argument("--netlist", help="a netlist in place of the RTL")
+    parser.add_argument("--cells", help="folder of the kit's combinational cell models, for a netlist")
+    parser.add_argument("--latency", action="store_true", help="judge the latency monitor's counts too")
+    args = parser.parse_args()
+
+    if args.netlist and not (Path(args.netlist).is_file() and args.cells):
+        print(f"bench runs: FAIL, netlist {args.netlist} or its cell models are missing")
+        return 1
+    command = shlex.split(os.environ.get("CHECK_SIM", ""))
+    if not command:
+        print("bench runs: FAIL, CHECK_SIM names no simulator")
+        return 1
+    design = json.load(open("design.json"))
+    period = design["clocks"][0]["period_ns"]
+    replaced = dict(item.split("=", 1) for item in args.replace)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    file_list = out / "sources.f"
+    file_list.write_text("\n".join(sources(design, replaced, args.extra, args.netlist, args.cells)) + "\n")
+
+    failures = 0
+    totals = [0, 0, 0, -1]
+    latency_seen = 0
+    for plusargs in args.run or design["bench"]["plusargs"]:
+        name = run_name(plusargs)
+        log_path = out / f"{name}.log"
+        call = command + ["-f", str(file_list)] + plusargs.split() + [f"+period_ns={period}"]
+        try:
+            result = subprocess.run(call, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    timeout=TIME_LIMIT)
+            log, status = result.stdout, result.returncode
+        except subprocess.TimeoutExpired as expired:
+            log, status = expired.stdout or "", f"time-out after {TIME_LIMIT} s"
+            log = log.decode() if isinstance(log, bytes) else log
+        log_path.write_text(" ".join(call) + "\n" + log)
+        fault = judge(log, status) if isinstance(status, int) else status
+
+        detail = ""
+        if args.latency:
+            counts = LATENCY.search(log)
+            if counts is None:
+                fault = fault or "no LATENCY line"
+            else:
+                triangles, checked, late, worst = (int(value) for value in counts.groups())
+                latency_seen += 1
+                totals = [totals[0] + triangles, totals[1] + checked, totals[2] + late, max(totals[3], worst)]
+                detail = f", {checked} of {triangles} triangles checked, {late} late, worst {worst}"
+                if late:
+                    fault = fault or f"{late} triangles over the bound"
+
+        if fault:
+            failures += 1
+            print(f"run {name}: FAIL, {fault}{detail}")
+        else:
+            print(f"run {name}: pass{detail}")
+
+    # an assertion that never saw a triangle proves nothing
+    if args.latency:
+        print(f"latency: {totals[1]} of {totals[0]} triangles checked, {totals[2]} late, "
+              f"worst {totals[3]} cycles beyond the extra windows")
+        if latency_seen == 0 or totals[1] == 0:
+            print("latency: FAIL, no triangle reached the latency assertion with its fast mark")
+            failures += 1
+    print(f"bench runs: {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

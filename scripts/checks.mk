@@ -1,0 +1,103 @@
+include tools/checks.mk
+
+CHECKS_OUT ?= $(BUILD)/checks
+CHECKS_LAYOUT ?= $(BUILD)/layout
+CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/6_final.odb) $(CHECKS_LAYOUT)/2_place.odb)
+CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/6_final.v) $(CHECKS_LAYOUT)/2_place.v)
+CHECKS_SYNTH_NETLIST ?= $(BUILD)/synth/mangalore_bin.v
+CHECKS_FLOORPLAN_DB ?= $(CHECKS_LAYOUT)/1_floorplan.odb
+CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/chains.txt
+CHECKS_CLOCK_DB ?= $(CHECKS_LAYOUT)/6_final.odb
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_COPIES = $(CHECKS_OUT)/cells
+OWN_CHECKS = scan-shift four-state targets latency clock
+
+.PHONY: own-checks scan-shift four-state targets latency clock netlist-cells
+
+# every check runs, so that one failure hides no other
+own-checks:
+	@mkdir -p $(CHECKS_OUT); failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed" | tee $(CHECKS_OUT)/summary.txt; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)" | tee $(CHECKS_OUT)/summary.txt
+
+# the kit models only RVT cells; the other flavours behave alike under their own names
+netlist-cells:
+	@rm -rf $(CELL_COPIES)
+	@mkdir -p $(CELL_COPIES)
+	@for flavour in R L SL; do \
+	  for group in AO OA SIMPLE INVBUF; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/asap7sc7p5t_$${group}_RVT_TT_201020.v \
+	      > $(CELL_COPIES)/$${group}_$$flavour.v || exit 1; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/empty.v > $(CELL_COPIES)/empty_$$flavour.v || exit 1; \
+	done
+
+# the layout is only read here, never rebuilt, so no rule names a layout file as a prerequisite
+scan-shift: netlist-cells
+	@for file in $(CHECKS_NETLIST) $(CHECKS_CHAINS); do \
+	  test -f $$file || { echo "scan-shift: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(CHECKS_OUT)/scan
+	@mkdir -p $(CHECKS_OUT)/scan
+	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_OUT)/scan/chains.txt \
+	  > $(CHECKS_OUT)/scan/chains.log 2>&1 || { cat $(CHECKS_OUT)/scan/chains.log; exit 1; }
+	$(SCAN_SIM) tests/scan/scan_shift_tb.sv tests/netlist/sequential_cells.sv $(CELL_COPIES)/*.v \
+	  sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv $(CHECKS_NETLIST) +chains=$(CHECKS_OUT)/scan/chains.txt \
+	  > $(CHECKS_OUT)/scan/shift.log 2>&1; status=$$?; \
+	grep -E '^chain|SCAN (PASS|FAIL)' $(CHECKS_OUT)/scan/shift.log; \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $(CHECKS_OUT)/scan/shift.log
+
+four-state: netlist-cells
+	@failed=0; \
+	for design in rtl synth layout; do \
+	  case $$design in \
+	    rtl) simulator="$(BENCH_SIM)"; netlist="" ;; \
+	    synth) simulator="$(GATE_SIM)"; netlist="--netlist $(CHECKS_SYNTH_NETLIST) --cells $(CELL_COPIES)" ;; \
+	    layout) simulator="$(GATE_SIM)"; netlist="--netlist $(CHECKS_NETLIST) --cells $(CELL_COPIES)" ;; \
+	  esac; \
+	  echo "$$design:"; \
+	  CHECK_SIM="$$simulator" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/four_state/$$design $$netlist \
+	    --run "+test=registers" --run "+test=core_reset +seed=3" || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+latency:
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/latency --latency \
+	  --extra tests/latency/latency_monitor.sv
+
+targets:
+	@for file in $(CHECKS_FLOORPLAN_DB) $(CHECKS_DB); do \
+	  test -f $$file || { echo "targets: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_OUT)/targets
+	@failed=0; \
+	CHECK_STAGE=floorplan CHECK_DB=$(abspath $(CHECKS_FLOORPLAN_DB)) $(PNR) flow/check_placed.tcl \
+	  > $(CHECKS_OUT)/targets/floorplan.log 2>&1 || failed=1; \
+	grep -E '^check (aspect|utilization|summary)' $(CHECKS_OUT)/targets/floorplan.log; \
+	CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECKS_DB)) $(PNR) flow/check_placed.tcl \
+	  > $(CHECKS_OUT)/targets/layout.log 2>&1 || failed=1; \
+	grep -E '^check (aspect|chain_|summary)' $(CHECKS_OUT)/targets/layout.log; \
+	TARGETS_DB=$(abspath $(CHECKS_DB)) $(PNR) scripts/targets.tcl > $(CHECKS_OUT)/targets/flavours.log 2>&1 || failed=1; \
+	grep -E '^(figure|target)' $(CHECKS_OUT)/targets/flavours.log; \
+	grep -q '^check summary: [0-9]* passed, 0 failed' $(CHECKS_OUT)/targets/floorplan.log || failed=1; \
+	grep -q '^check summary: [0-9]* passed, 0 failed' $(CHECKS_OUT)/targets/layout.log || failed=1; \
+	grep -q '^target slvt_share: pass' $(CHECKS_OUT)/targets/flavours.log || failed=1; \
+	test $$failed -eq 0
+
+# insertion delay and skew of the built tree at both corners
+clock:
+	@for file in flow/clock_report.tcl $(CHECKS_CLOCK_DB); do \
+	  test -f $$file || { echo "clock: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_OUT)/clock
+	@failed=0; \
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $(CHECKS_CLOCK_DB)) $(PNR) flow/clock_report.tcl \
+	    > $(CHECKS_OUT)/clock/$$corner.log 2>&1 || failed=1; \
+	  grep '^clock' $(CHECKS_OUT)/clock/$$corner.log || { tail -5 $(CHECKS_OUT)/clock/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
