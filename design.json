@@ -68,7 +68,8 @@
       "+test=core_reset +seed=3",
       "+test=cfg_reset +seed=4",
       "+test=registers",
-      "+test=errors"
+      "+test=errors",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

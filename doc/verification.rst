@@ -173,17 +173,19 @@ clock tree. The clock check was run on a separate build that had reached
        48.56 % after placement, chains of 1,331 and 1,332, SLVT 7.07 %
        (6,618 of 93,672 cells)
    * - ``latency``
-     - fail: none of 13,995 triangles in the ten runs reached the assertion
-       with its fast mark, and the ``workload`` run fails
+     - fail: 27 of 14,027 triangles in the eleven runs reached the assertion,
+       all from the ``latency`` run, none late (8 cycles for one window, 9 for
+       two, 11 for four); the check fails because the ``workload`` run fails
    * - ``clock``
      - fails on the placed build, which has no final database. On the ``3_cts``
        database: 289.4 ps and 21.1 ps at the slow corner, 187.1 ps and
        18.2 ps at the fast corner
 
-Every triangle of the bench is counted as having met contention, so the
-latency assertion has not yet been evaluated in any run. Until a run sends
-triangles down the fast path, the latency target is not verified. The
-``workload`` run also fails its frame-order check (``descriptor 2 began a
+In the ten runs that stream triangles faster than their misses return, every
+triangle meets contention. The ``latency`` run spaces the index beats 320
+cycles apart, so that later triangles of its draw find their vertices valid
+and the pipeline empty, and those triangles reach the assertion. The
+``workload`` run fails its frame-order check (``descriptor 2 began a
 frame before the last one completed``) besides the rate of 0.441 triangles a
 cycle, in the four-state simulator and in Verilator alike.
 

@@ -872,6 +872,34 @@ def reset_after(case):
     case.end_frame()
 
 
+def latency(case):
+    case.frame()
+    config = case_config(case)
+
+    def windows(numbers):
+        return set_up(config, [case_vertex(case, config, n) for n in numbers]).windows
+
+    # a later triangle takes its vertices from three different banks, so that its
+    # lookup reads are never split over several cycles
+    for number in range(12):
+        case.pixel(number, case.random.uniform(120, 480), case.random.uniform(70, 270),
+                   case.random.uniform(1.0, 2.0))
+    singles, larger = [], []
+    while len(singles) < 17 or len(larger) < 11:
+        banks = case.random.sample(range(4), 3)
+        numbers = front_facing(case, [bank + 4 * case.random.randrange(3) for bank in banks])
+        (singles if windows(numbers) == 1 else larger).append(numbers)
+
+    # a triangle of several windows stalls those behind it in its index beat, so only
+    # the last triangle of a beat may have several
+    indices = front_facing(case, list(range(12)))
+    for t in range(4, 32):
+        last = (3 * t + 5) // 8 != (3 * t + 2) // 8
+        indices += larger.pop() if last else singles.pop()
+    case.draw(indices)
+    case.end_frame()
+
+
 def registers(case):
     writable = [reg.CONTROL, reg.GRID, reg.SCALE_X, reg.SCALE_Y, reg.BIAS_X, reg.BIAS_Y,
                 reg.MASK_BASE_LO, reg.MASK_BASE_HI, reg.BIN_BASE_LO, reg.BIN_BASE_HI,
@@ -946,6 +974,7 @@ CASES_BY_NAME = {
     "overflow": (overflow, 109, "bin streams that reach their capacity"),
     "reset_after": (reset_after, 110, "small mesh for the reset runs"),
     "registers": (registers, 111, "register writes and reads around frames"),
+    "latency": (latency, 112, "a draw over twelve vertices that hits after its first triangles"),
 }
 
 

@@ -5,6 +5,7 @@ module axi_memory
   input  logic         rst_n,
   input  int unsigned  backpressure,
   input  int unsigned  response_delay,
+  input  int unsigned  read_spacing,
   input  logic         arvalid,
   output logic         arready,
   input  logic [39:0]  araddr,
@@ -52,6 +53,7 @@ module axi_memory
   write_data_t  write_data [$];
   longint       responses [$];
   bit           last_beat_read = 0;
+  longint       next_read_cycle = 0;
 
   // the seed goes through a variable, because Verilator passes a wrong value when
   // a function result is given straight to a constructor
@@ -158,6 +160,7 @@ module axi_memory
       write_data.delete();
       responses.delete();
       last_beat_read = 0;
+      next_read_cycle = 0;
       reads_outstanding = 0;
       writes_outstanding = 0;
     end else begin
@@ -170,6 +173,7 @@ module axi_memory
         void'(reads.pop_front());
         read_beats_sent++;
         last_beat_read = 1;
+        next_read_cycle = cycle + longint'(read_spacing);
         last_traffic_cycle = cycle;
       end
       if (awvalid && awready) begin
@@ -201,7 +205,7 @@ module axi_memory
       awready <= !stall[1];
 
       // one beat a cycle, reads and writes together, alternating when both wait
-      read_due = reads.size() != 0 && reads[0].due <= cycle + 1;
+      read_due = reads.size() != 0 && reads[0].due <= cycle + 1 && next_read_cycle <= cycle + 1;
       write_waiting = wvalid && !wready;
       if (rvalid && !rready)
         grant_read = 1;

@@ -88,6 +88,7 @@ module mangalore_bin_tb;
   int unsigned memory_backpressure = 0;
   int unsigned shader_backpressure = 0;
   int unsigned response_delay = 2;
+  int unsigned read_spacing = 0;
   int unsigned draw_gap_percent = 0;
 
   mangalore_bin dut (
@@ -146,6 +147,7 @@ module mangalore_bin_tb;
     .rst_n          (rst_n),
     .backpressure   (memory_backpressure),
     .response_delay (response_delay),
+    .read_spacing   (read_spacing),
     .arvalid        (m_axi_arvalid),
     .arready        (m_axi_arready),
     .araddr         (m_axi_araddr),
@@ -947,6 +949,14 @@ module mangalore_bin_tb;
       error($sformatf("%0d write beats after an empty frame, expected %0d", actual_writes.size(), expected_writes.size()));
   endtask
 
+  // index beats far apart, so that each beat's triangles find the pipeline empty and
+  // their vertices returned
+  task automatic run_latency();
+    read_spacing = 320;
+    run_case("latency");
+    read_spacing = 0;
+  endtask
+
   bit        pending_done = 0;
   bit        pending_completed = 0;
   bit [31:0] pending_data = 0;
@@ -1212,6 +1222,7 @@ module mangalore_bin_tb;
       "cfg_reset":    run_cfg_reset();
       "registers":    run_registers();
       "errors":       run_errors();
+      "latency":      run_latency();
       default:        finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

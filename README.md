@@ -26,7 +26,7 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 | setup at SS, 0.63 V, 100 C, OCV, after placement | no violation | +41 ps worst, 0 TNS (ideal clocks, placement parasitics) | 6bc7414, run 002 |
 | setup and hold, extracted, SS and FF | no violation | not yet routed | open |
 | sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.441 | 2cce75d, bench run `workload` |
-| latency without contention | at most 9 cycles | 8 cycles plus one per extra window by design; not yet measured, because no bench run sends a triangle down the fast path, so the latency assertion has not been evaluated | 499ce19, `make latency` |
+| latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 27 fast triangles, none late | bench run `latency`, `make latency` |
 | outline | 1.5 : 1 at 47 % starting utilization | 246.7 x 164.4 um, 47.0 % | 6bc7414, run 002 |
 | signal layers | M1 to M7 | M1 to M7 (placed-design check) | 6bc7414, run 002 |
 | SLVT share | at most 28 % of cells | 7.1 % after placement | 6bc7414, run 002 |
