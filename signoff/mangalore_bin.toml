@@ -1,9 +1,13 @@
 include = "signoff/mangalore_bin.limits.toml"
 design = "design.json"
 
+# the layout judged; an earlier stage's DEF serves while the flow is being built
+[vars]
+layout = "build/layout/6_final"
+
 [files]
 synth = "build/synth/mangalore_bin.v"
-def = "build/layout/6_final.def"
+def = "$layout.def"
 gds = "build/layout/6_final.gds"
 
 # timing modes
@@ -30,3 +34,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# scan ports in functional mode, which the specification leaves without a
+# budget: they are timed at the quarter of the period that shift mode gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.234]
+output_ns = [0.0, 0.234]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.read_data"]
+reason = "held stable while the synchronised request or acknowledge level is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous reset inputs, released through their own synchronisers"
+
+# ports that the specification fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_awid", "m_axi_wlast"]
+reason = "every read and write uses ID 0 and is a single beat, so these AXI fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "draw_data[3]", "draw_data[4]", "draw_data[5]", "draw_data[6]", "draw_data[7]", "draw_data[32]",
+  "draw_data[104]", "draw_data[105]", "draw_data[106]", "draw_data[107]", "draw_data[108]", "draw_data[109]",
+  "draw_data[110]", "draw_data[111]", "draw_data[112]", "draw_data[113]", "draw_data[114]", "draw_data[115]",
+  "draw_data[116]", "draw_data[117]", "draw_data[118]", "draw_data[119]", "draw_data[120]", "draw_data[121]",
+  "draw_data[122]", "draw_data[123]", "draw_data[124]", "draw_data[125]", "draw_data[126]", "draw_data[127]",
+  "pret_data[64]", "pret_data[65]", "pret_data[66]", "pret_data[67]", "pret_data[68]", "pret_data[69]",
+  "pret_data[70]", "pret_data[71]", "pret_data[72]", "pret_data[73]", "pret_data[74]", "pret_data[75]",
+  "pret_data[76]", "pret_data[77]", "pret_data[78]", "pret_data[79]", "pret_data[80]", "pret_data[81]",
+  "pret_data[82]", "pret_data[83]", "pret_data[84]", "pret_data[85]", "pret_data[86]", "pret_data[87]",
+  "pret_data[88]", "pret_data[89]", "pret_data[90]", "pret_data[91]", "pret_data[92]", "pret_data[93]",
+  "pret_data[94]", "pret_data[95]", "reg_addr[0]", "reg_addr[1]",
+]
+reason = "reserved descriptor bits, the index base's byte bit, the ignored z of a position, and the byte bits of the word-aligned register address"
