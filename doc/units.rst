@@ -254,13 +254,15 @@ Synthesis removes them.
    * - ``frame_start``
      - ``ifc``
      - pulse when a DRAW or END_FRAME begins a frame
+   * - ``frame_pending``
+     - ``ifc``
+     - an accepted DRAW or END_FRAME whose frame has not begun
    * - ``frame_done``
      - ``packer``
      - pulse when an END_FRAME's writes have all been acknowledged
    * - ``frame_active``
      - ``regs``
-     - from ``frame_start`` to ``frame_done``; ``ifc`` holds a new frame's
-       first descriptor while it is high
+     - from ``frame_start`` to ``frame_done``
    * - ``triangle_placed``
      - ``cturn``
      - pulse for each triangle's column
@@ -276,6 +278,12 @@ Synthesis removes them.
    * - ``set_protocol_error``
      - ``pcache``
      - a return found its slot not pending
+
+``STATUS.busy`` is ``frame_pending``, ``frame_start`` or ``frame_active``, so
+it stays high from the acceptance of a descriptor until its frame is done.
+After accepting an END_FRAME, ``ifc`` keeps ``draw_ready`` low until
+``frame_done``, because the next descriptor begins a new frame. It takes that
+descriptor in the cycle after ``frame_done``.
 
 .. list-table:: ``reg_port`` to ``regs``
    :header-rows: 1

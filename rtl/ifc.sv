@@ -25,7 +25,9 @@ module ifc (
   output logic [10:0]  vreq_tag,
 
   input  logic         frame_active,
+  input  logic         frame_done,
   output logic         frame_start,
+  output logic         frame_pending,
   output logic         set_axi_error,
   output logic         set_bad_descriptor,
 
@@ -113,7 +115,9 @@ module ifc (
     .m_axi_rresp        (m_axi_rresp),
     .m_axi_rlast        (m_axi_rlast),
     .frame_active       (frame_active),
+    .frame_done         (frame_done),
     .frame_start        (frame_start),
+    .frame_pending      (frame_pending),
     .set_axi_error      (set_axi_error),
     .set_bad_descriptor (set_bad_descriptor),
     .stream_valid       (stream_valid),
@@ -221,11 +225,19 @@ module ifc (
   logic [1:0] lookup_corner [4];
   logic       lookup_from_eval [4];
 
+  // A resolved triangle that waits for room in the queue keeps the lookup from reading, so that
+  // the banks stay free for returns. A gather in its last cycle will usually make room, and the
+  // lookup reads then in case it does.
+  logic eval_waits;
+
+  assign eval_waits = eval_valid && eval_resolved == 3'b111 && queue_count == 7'(QUEUE_DEPTH)
+                      && !(flight_valid && flight_last);
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       eval_want[c] = eval_valid && eval_kind[c] == KIND_SLOT && !eval_resolved[c] && !eval_flight[c];
     end
-    look_issue = look_valid && !look_end && (!look_first || look_cleared) && eval_want == 3'd0;
+    look_issue = look_valid && !look_end && (!look_first || look_cleared) && eval_want == 3'd0 && !eval_waits;
     for (int c = 0; c < 3; c++) begin
       look_want[c] = look_issue && look_kind[c] == KIND_SLOT;
     end
@@ -376,7 +388,7 @@ module ifc (
     end
     eval_done = eval_valid && resolved_next == 3'b111;
     fast = eval_done && eval_fast && all_hit && queue_count == 7'd0 && !flight_valid && output_free;
-    enqueue = eval_done && !fast && queue_count < 7'(QUEUE_DEPTH);
+    enqueue = eval_done && !fast && (queue_count < 7'(QUEUE_DEPTH) || gather_load);
     eval_leave = fast || enqueue;
   end
 
@@ -798,13 +810,14 @@ module ifc (
         queue_live[e] <= 1'b0;
       end
     end else begin
-      if (enqueue) begin
-        queue_tail <= queue_tail + 6'd1;
-        queue_live[queue_tail] <= 1'b1;
-      end
+      // a full queue takes its next entry in the place of the head that leaves
       if (gather_load) begin
         queue_head <= queue_head + 6'd1;
         queue_live[queue_head] <= 1'b0;
+      end
+      if (enqueue) begin
+        queue_tail <= queue_tail + 6'd1;
+        queue_live[queue_tail] <= 1'b1;
       end
       queue_count <= queue_count + 7'(enqueue) - 7'(gather_load);
       if (gather_drop) begin
@@ -1031,7 +1044,27 @@ module ifc (
   end
 
   // vreq_ready only enables the request register, like a ready at every registered port
+  // An empty list passes its first new request straight to an empty port register. The data
+  // select looks only at the list, to keep vreq_ready on the enable alone.
+  logic        request_bypass;
+  logic        request_take;
+  logic [31:0] bypass_vertex;
+  logic [10:0] bypass_tag;
+
   assign request_pop = request_count != 4'd0 && (!vreq_valid || vreq_ready);
+  assign request_bypass = request_count == 4'd0 && request_pushes != 2'd0 && !vreq_valid;
+  assign request_take = request_pop || request_bypass;
+
+  always_comb begin
+    bypass_vertex = eval_vertex[2];
+    bypass_tag = request_new_tag[2];
+    for (int c = 1; c >= 0; c--) begin
+      if (request_push[c]) begin
+        bypass_vertex = eval_vertex[c];
+        bypass_tag = request_new_tag[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1042,12 +1075,12 @@ module ifc (
       vreq_valid <= 1'b0;
     end else begin
       request_write <= request_write + 3'(request_pushes);
-      if (request_pop) begin
+      if (request_take) begin
         request_read <= request_read + 3'd1;
       end
-      request_count <= request_count + 4'(request_pushes) - 4'(request_pop);
+      request_count <= request_count + 4'(request_pushes) - 4'(request_take);
       outstanding <= outstanding + 11'(request_pushes) - 11'(return_accepted);
-      if (request_pop) begin
+      if (request_take) begin
         vreq_valid <= 1'b1;
       end else if (vreq_ready) begin
         vreq_valid <= 1'b0;
@@ -1056,9 +1089,9 @@ module ifc (
   end
 
   always_ff @(posedge clk) begin
-    if (request_pop) begin
-      vreq_index <= request_vertex[request_read];
-      vreq_tag <= request_tag[request_read];
+    if (request_take) begin
+      vreq_index <= (request_count != 4'd0) ? request_vertex[request_read] : bypass_vertex;
+      vreq_tag <= (request_count != 4'd0) ? request_tag[request_read] : bypass_tag;
     end
   end
 

@@ -19,7 +19,9 @@ module index_fetch (
   input  logic         m_axi_rlast,
 
   input  logic         frame_active,
+  input  logic         frame_done,
   output logic         frame_start,
+  output logic         frame_pending,
   output logic         set_axi_error,
   output logic         set_bad_descriptor,
 
@@ -42,22 +44,34 @@ module index_fetch (
   localparam logic [1:0] KIND_COPY = 2'd3;
 
   // descriptor port register
+  // After an END_FRAME the port stays closed until that frame is done, because the next
+  // descriptor begins a frame and must wait on the port itself.
   logic         held;
   logic [98:0]  held_word;
   logic         consume;
+  logic         accept;
+  logic         closing;
+  logic         held_next;
+  logic         closing_next;
+
+  assign accept = draw_valid && draw_ready;
+  assign held_next = (held && !consume) || accept;
+  assign closing_next = (closing && !frame_done) || (accept && draw_data[1:0] == 2'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
+      closing <= 1'b0;
       draw_ready <= 1'b0;
     end else begin
-      held <= (held && !consume) || (draw_valid && draw_ready);
-      draw_ready <= !((held && !consume) || (draw_valid && draw_ready));
+      held <= held_next;
+      closing <= closing_next;
+      draw_ready <= !held_next && !closing_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (draw_valid && draw_ready) begin
+    if (accept) begin
       held_word <= {draw_data[103:8], draw_data[2:0]};
     end
   end
@@ -107,6 +121,7 @@ module index_fetch (
   assign is_reserved = held_op[1];
   assign begins_frame = (is_draw || is_end) && !in_frame;
   assign frame_blocked = begins_frame && (frame_active || frame_start_pending);
+  assign frame_pending = held && begins_frame;
 
   always_comb begin
     consume = 1'b0;

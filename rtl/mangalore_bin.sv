@@ -107,6 +107,7 @@ module mangalore_bin #(
   // frame configuration and status
 
   logic        frame_start;
+  logic        frame_pending;
   logic        frame_done;
   logic        frame_active;
   logic        triangle_placed;
@@ -162,6 +163,7 @@ module mangalore_bin #(
     .access_wdata       (access_wdata),
     .access_rdata       (access_rdata),
     .frame_start        (frame_start),
+    .frame_pending      (frame_pending),
     .frame_done         (frame_done),
     .triangle_placed    (triangle_placed),
     .set_overflow       (set_overflow),
@@ -277,7 +279,9 @@ module mangalore_bin #(
     .vreq_index             (vreq_index),
     .vreq_tag               (vreq_tag),
     .frame_active           (frame_active),
+    .frame_done             (frame_done),
     .frame_start            (frame_start),
+    .frame_pending          (frame_pending),
     .set_axi_error          (ifc_set_axi_error),
     .set_bad_descriptor     (set_bad_descriptor),
     .tri_valid              (tri_valid),

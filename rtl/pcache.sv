@@ -68,8 +68,11 @@ module pcache (
 
   assign read_overflow = read_tag[10];
 
-  // a second return to one slot reads only after the first has written
-  assign read_wants = read_valid && !read_overflow && !tag_valid && !(write_valid && write_slot == read_tag[9:0]);
+  // A read may overlap a return in the tag stage only while the write stage is empty, because
+  // that return then leaves the tag stage for certain. A second return to one slot reads only
+  // after the first has written.
+  assign read_wants = read_valid && !read_overflow && (!tag_valid || !write_valid)
+                      && !(tag_valid && tag_slot == read_tag[9:0]) && !(write_valid && write_slot == read_tag[9:0]);
   assign read_leave = read_valid && (read_overflow || read_granted);
   assign xf_ready = !read_valid || read_leave;
 

@@ -9,6 +9,7 @@ module regs (
   output logic [31:0] access_rdata,
 
   input  logic        frame_start,
+  input  logic        frame_pending,
   input  logic        frame_done,
   input  logic        triangle_placed,
   input  logic        set_overflow,
@@ -137,6 +138,10 @@ module regs (
   end
 
   // read
+  logic busy;
+
+  assign busy = frame_pending || frame_start || frame_active;
+
 
   always_comb begin
     case (access_addr)
@@ -152,7 +157,7 @@ module regs (
       ADDR_BIN_BASE_LO:    access_rdata = {bin_base_low, 3'd0};
       ADDR_BIN_BASE_HI:    access_rdata = {24'd0, bin_base_high};
       ADDR_BIN_STRIDE:     access_rdata = {8'd0, bin_stride, 3'd0};
-      ADDR_STATUS:         access_rdata = {27'd0, protocol_error, bad_descriptor, axi_error, overflow, frame_active || frame_start};
+      ADDR_STATUS:         access_rdata = {27'd0, protocol_error, bad_descriptor, axi_error, overflow, busy};
       ADDR_FRAME_COUNT:    access_rdata = frame_count;
       ADDR_TRIANGLE_COUNT: access_rdata = triangle_count;
       default:             access_rdata = 32'd0;

@@ -377,35 +377,19 @@ module xform (
     end
   end
 
-  // rounding, sign and bias in one adder
+  // rounding, sign and bias in one adder, x held until y is done
 
   logic        round_up;
   logic        magnitude_overflow;
   logic [19:0] offset;
   logic [19:0] biased;
-  logic        m6_valid;
-  logic [10:0] m6_tag;
-  logic        m6_unsnappable;
-  logic        m6_w_not_positive;
-  logic        m6_axis_y;
-  logic [17:0] m6_position;
-  logic        m6_out_of_range;
+  logic        out_of_range;
 
   assign round_up = m5_guard && (m5_sticky || m5_magnitude[0]);
   assign magnitude_overflow = m5_high || ((&m5_magnitude) && round_up);
   assign offset = {2'b00, m5_magnitude} ^ {20{m5_item.negative}};
   assign biased = {{2{m5_bias[17]}}, m5_bias} + offset + {19'd0, m5_item.negative ^ round_up};
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m6_tag <= m5_item.tag;
-      m6_unsnappable <= m5_item.unsnappable;
-      m6_w_not_positive <= m5_item.w_not_positive;
-      m6_axis_y <= m5_item.axis_y;
-      m6_position <= biased[17:0];
-      m6_out_of_range <= magnitude_overflow || (biased[19:17] != 3'b000 && biased[19:17] != 3'b111);
-    end
-  end
+  assign out_of_range = magnitude_overflow || (biased[19:17] != 3'b000 && biased[19:17] != 3'b111);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,14 +398,12 @@ module xform (
       m3_valid <= 1'b0;
       m4_valid <= 1'b0;
       m5_valid <= 1'b0;
-      m6_valid <= 1'b0;
     end else if (advance) begin
       m1_valid <= post_valid;
       m2_valid <= m1_valid;
       m3_valid <= m2_valid;
       m4_valid <= m3_valid;
       m5_valid <= m4_valid;
-      m6_valid <= m5_valid;
     end
   end
 
@@ -434,21 +416,21 @@ module xform (
   result_t     pushed;
 
   always_ff @(posedge clk) begin
-    if (advance && !m6_axis_y) begin
-      held_x <= m6_position;
-      held_x_out_of_range <= m6_out_of_range;
+    if (advance && !m5_item.axis_y) begin
+      held_x <= biased[17:0];
+      held_x_out_of_range <= out_of_range;
     end
   end
 
-  assign push = advance && m6_valid && m6_axis_y;
-  assign pushed_unsnappable = m6_unsnappable || held_x_out_of_range || m6_out_of_range;
+  assign push = advance && m5_valid && m5_item.axis_y;
+  assign pushed_unsnappable = m5_item.unsnappable || held_x_out_of_range || out_of_range;
 
   always_comb begin
-    pushed.tag = m6_tag;
+    pushed.tag = m5_item.tag;
     pushed.x = pushed_unsnappable ? 18'd0 : held_x;
-    pushed.y = pushed_unsnappable ? 18'd0 : m6_position;
+    pushed.y = pushed_unsnappable ? 18'd0 : biased[17:0];
     pushed.unsnappable = pushed_unsnappable;
-    pushed.w_not_positive = m6_w_not_positive;
+    pushed.w_not_positive = m5_item.w_not_positive;
   end
 
   // output buffer of two entries
