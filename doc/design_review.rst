@@ -81,7 +81,8 @@ case to its folder under ``tests/cases``.
        from the lookup read (8 cycles). Extra windows add one cycle each. An
        unsnappable triangle writes a full column in one cycle. The halves
        never swap with a triangle partly placed.
-     - the latency assertion in ``cturn``, exercised by every run
+     - the latency assertion in ``cturn``, which the run ``latency`` reaches
+       with 27 triangles that met no contention (case ``latency``)
    * - DR-8
      - The memory budget counted stream writes alone, though index reads
        share the channel. A batch with a full-grid triangle needs 153 beats.
