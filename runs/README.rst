@@ -40,3 +40,13 @@ um2.
      - not routed
      - 15,784
      - ``002-placement-repair.rst``
+   * - 003
+     - 3834a51
+     - placement
+     - +37
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - not routed
+     - 15,769
+     - ``003-placement-rate-rtl.rst``

@@ -23,27 +23,28 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 | target (specification) | limit | measured | commit, run |
 |---|---|---|---|
 | core clock | 937.5 ps | 937.5 ps in every run | all |
-| setup at SS, 0.63 V, 100 C, OCV, after placement | no violation | +41 ps worst, 0 TNS (ideal clocks, placement parasitics) | 6bc7414, run 002 |
+| setup at SS, 0.63 V, 100 C, OCV, after placement | no violation | +36.6 ps worst, 0 TNS (ideal clocks, placement parasitics) | 3834a51, run 003 |
 | setup and hold, extracted, SS and FF | no violation | not yet routed | open |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.441 | 2cce75d, bench run `workload` |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.504 (32-bit indices 0.393, a full-grid triangle in every batch 0.356) | 3834a51, bench runs `workload`, `workload32`, `full_grid` |
 | latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 27 fast triangles, none late | bench run `latency`, `make latency` |
-| outline | 1.5 : 1 at 47 % starting utilization | 246.7 x 164.4 um, 47.0 % | 6bc7414, run 002 |
-| signal layers | M1 to M7 | M1 to M7 (placed-design check) | 6bc7414, run 002 |
-| SLVT share | at most 28 % of cells | 7.1 % after placement | 6bc7414, run 002 |
+| outline | 1.5 : 1 at 47 % starting utilization | 246.7 x 164.4 um, 47.4 % with taps | 3834a51, run 003 |
+| signal layers | M1 to M7 | M1 to M7 (placed-design check) | 3834a51, run 003 |
+| SLVT share | at most 28 % of cells | 6.6 % after placement | 3834a51, run 003 |
 | clock insertion delay, skew | at most 350 ps, 80 ps | no tree yet | open |
 | static IR drop | at most 2 % per rail | not analysed yet | open |
-| placed cells | about 50,000 (estimate) | 93,672; the estimate is corrected in `doc/plan.rst` | 6bc7414, run 002 |
-| scan | 16 balanced chains | 16 chains of 1,331 and 1,332 flops | 6bc7414, run 002 |
+| placed cells | about 50,000 (estimate) | 94,052; the estimate is corrected in `doc/plan.rst` | 3834a51, run 003 |
+| scan | 16 balanced chains | 16 chains of 1,331 and 1,332 flops, shifted through in the four-state simulator | 3834a51, run 003, `make scan-shift` |
 
 ## Status
 
 Closed: the RTL of every unit, the protocol models of the position cache, the
-reference model and its cases, the testbench with nine of its ten runs
-passing, constraints for both modes, synthesis, and placement with setup met
-and the floorplan and scan checks passing.
+reference model and its cases, the testbench with all eleven runs passing
+(99.6 % of lines and 98.5 % of branches covered), the workload's rate,
+constraints for both modes, synthesis, and placement with setup met and the
+floorplan and scan checks passing.
 
-Open: the workload's rate (0.441 against 0.5), the clock tree, routing, GDS,
-power and IR drop, and the whole sign-off run.
+Open: the clock tree, routing, GDS, power and IR drop, and the whole sign-off
+run.
 
 ## Using the repository
 
