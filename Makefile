@@ -25,9 +25,9 @@ model-test:
 cases-check:
 	$(PYTHON) model/make_cases.py --check
 
-# testbench on the RTL, through sign-off's function group
+# testbench on the RTL, with coverage and mutants, through sign-off's function group
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # constraints and taps of the placed design
 early: $(LAYOUT)/2_place.def
