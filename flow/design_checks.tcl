@@ -1,6 +1,7 @@
 # constraints that match nothing stop the flow
-proc read_constraints {sdc} {
-  tee -variable messages -file /dev/null [list read_sdc $sdc]
+proc read_constraints {sdc {mode {}}} {
+  set command [expr {$mode eq {} ? [list read_sdc $sdc] : [list read_sdc -mode $mode $sdc]}]
+  tee -variable messages -file /dev/null $command
   set misses 0
   foreach line [split $messages \n] {
     if {[regexp {STA-036[3-6]|STA-0473|not found|does nothing} $line]} {
@@ -10,6 +11,19 @@ proc read_constraints {sdc} {
   if {$misses > 0} {
     error "constraints: $misses commands match nothing in $sdc"
   }
+}
+
+# scan shift beside the functional mode, at both corners, so that repair and reports see the
+# chains and the reset bypass as the tester runs them. The functional mode stays the mode of
+# commands and must have been named func before its constraints were read.
+proc add_shift_mode {sdc} {
+  read_constraints $sdc shift
+  foreach corner {slow fast} {
+    set process [dict get {slow SS fast FF} $corner]
+    set libraries [lmap library [get_libs *_${process}_*] {get_name $library}]
+    define_scene shift_$corner -mode shift -liberty [concat $libraries fakeram_256x64 fakeregfile_64x64]
+  }
+  set_mode func
 }
 
 # unconstrained endpoints, unclocked registers and loops; before the chains are stitched
@@ -45,6 +59,28 @@ proc check_constraints {report {ignore {}}} {
     error "constraints: check_setup found $faults kinds of fault, listed in $report"
   }
   puts "constraints: check_setup clean"
+}
+
+# inputs that no logic reads (reserved descriptor bits, the z of a position, the low register
+# address bits) show as unconstrained endpoints once their delays take a reference pin after
+# the tree, so check_constraints gets a pattern that leaves them out
+proc unread_inputs {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend names [string map {[ {\[} ] {\]}} [$bterm getName]]
+    }
+  }
+  return "^([join $names |])\$"
+}
+
+# worst and total slack of setup and hold at each corner, one line a corner
+proc report_corner_slacks {stage} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    puts [format "timing %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
 }
 
 # macros placed, fixed, inside the core, on the manufacturing grid and apart

@@ -14,15 +14,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 5.4
+# M7 straps lie halfway between the M9 straps, so that the slots cut into M8 below keep clear
+# of the M8 to M9 via arrays
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 16.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# default via arrays break the V6, V7 and V8 cut spacing of the kit's rule deck
+# default via arrays break the V6 and V8 cut spacing of the kit's rule deck
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: their M4 supply pins are crossed by M5 straps of their own
@@ -33,6 +34,86 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# M7 to M8
+# The kit's rule deck wants every V7 flush with an M8 edge across the strap (V7.M8.AUX.2), which
+# no via array under a 1.6 um strap gives. Each crossing therefore gets two slots of 0.2 x 0.48 um
+# in the M8 strap, with a column of six cuts against either side of each slot. Until then pdngen
+# warns that M8 and M9 are cut off from the rest of the grid.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+set cut_size [dbu 0.032]
+set cut_pitch [dbu 0.078]
+set slot_width [dbu 0.2]
+set slot_height [dbu 0.48]
+set slot_margin [dbu 0.16]
+set slot_gap [dbu 0.32]
+set cuts_per_slot 6
+set flush_cut [odb::dbVia_create $block v7_flush_m8]
+foreach layer {M7 V7 M8} {
+  odb::dbBox_create $flush_cut [$tech findLayer $layer] [expr {-$cut_size / 2}] [expr {-$cut_size / 2}] \
+    [expr {$cut_size / 2}] [expr {$cut_size / 2}]
+}
+set crossings 0
+set m8 [$tech findLayer M8]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set columns {}
+    set straps {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M7 {lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+        M8 {lappend straps $box}
+      }
+    }
+    foreach strap $straps {
+      lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax] [$strap getWireShapeType]] x0 y0 x1 y1 type
+      if {$y1 - $y0 != 2 * $slot_margin + 2 * $slot_height + $slot_gap} {
+        error "pdn: M8 strap of [expr {($y1 - $y0) / double($dbu)}] um has no room for the V7 slots"
+      }
+      set slots {}
+      foreach column $columns {
+        lassign $column cx0 cy0 cx1 cy1
+        if {$cx0 >= $x0 && $cx1 <= $x1 && $cy0 <= $y0 && $cy1 >= $y1} {
+          set middle [expr {($cx0 + $cx1) / 2}]
+          lappend slots [list [expr {$middle - $slot_width / 2}] [expr {$middle + $slot_width / 2}]]
+        }
+      }
+      set slots [lsort -integer -index 0 $slots]
+      set bands [list $y0 [expr {$y0 + $slot_margin}] \
+        [expr {$y0 + $slot_margin + $slot_height}] [expr {$y1 - $slot_margin - $slot_height}] \
+        [expr {$y1 - $slot_margin}] $y1]
+      odb::dbSBox_destroy $strap
+      set left $x0
+      foreach slot $slots {
+        lassign $slot sx0 sx1
+        odb::dbSBox_create $swire $m8 $left $y0 $sx0 $y1 $type
+        foreach {band_low band_high} $bands {
+          odb::dbSBox_create $swire $m8 $sx0 $band_low $sx1 $band_high $type
+        }
+        foreach {slot_low slot_high} [lrange $bands 1 end-1] {
+          set first [expr {$slot_low + ($slot_height - $cuts_per_slot * $cut_pitch + $cut_pitch - $cut_size) / 2 + $cut_size / 2}]
+          for {set cut 0} {$cut < $cuts_per_slot} {incr cut} {
+            set y [expr {$first + $cut * $cut_pitch}]
+            odb::dbSBox_create $swire $flush_cut [expr {$sx0 - $cut_size / 2}] $y $type
+            odb::dbSBox_create $swire $flush_cut [expr {$sx1 + $cut_size / 2}] $y $type
+          }
+        }
+        set left $sx1
+        incr crossings
+      }
+      odb::dbSBox_create $swire $m8 $left $y0 $x1 $y1 $type
+    }
+  }
+}
+puts "pdn: $crossings M7 to M8 crossings with slotted vias"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

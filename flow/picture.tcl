@@ -8,9 +8,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros without the grid; below about 4 pixels a micron the cells are not drawn
+# cells and macros without the grid, and the signal wires of a routed design; below about
+# 4 pixels a micron the cells are not drawn
+set wires [expr {[info exists ::env(PICTURE_WIRES)] ? "true" : "false"}]
 save_image -width 1000 \
-  -display_option {Layers/* false} \
+  -display_option [list Layers/* $wires] \
   -display_option {Misc/Instances/Pins false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Misc/Instances/Blockages false} \

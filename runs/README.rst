@@ -50,3 +50,33 @@ um2.
      - not routed
      - 15,769
      - ``003-placement-rate-rtl.rst``
+   * - 004
+     - uncommitted flow
+     - GDS
+     - +36.5
+     - 0
+     - +8.0 (func only)
+     - 0
+     - 0
+     - 16,421
+     - ``004-first-route.rst``
+   * - 005
+     - uncommitted flow
+     - GDS
+     - +28.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 16,423
+     - ``005-slotted-v7-and-shift-hold.rst``
+   * - 006
+     - uncommitted flow
+     - GDS
+     - +17.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,422
+     - ``006-hold-after-routing.rst``
