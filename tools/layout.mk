@@ -6,13 +6,15 @@ LAYOUT_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST ?= $(BUILD)/synth/mangalore_bin.v
 SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 export PLATFORM_DIR LAYOUT_THREADS
 export LAYOUT_DIR = $(abspath $(LAYOUT))
 export LAYOUT_NETLIST = $(abspath $(NETLIST))
 export LAYOUT_SDC = $(abspath $(SDC))
+export LAYOUT_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 
-.PHONY: floorplan global_place place place_check layout-inputs
+.PHONY: floorplan global_place place place_check cts route final gds clock_report layout-inputs
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and gets a new date only when one of them differs
@@ -35,6 +37,28 @@ $(eval $(call layout_stage,1_floorplan,flow/pdn.tcl flow/kit.tcl $(LAYOUT)/1_3_p
 $(eval $(call layout_stage,2_1_global_place,flow/global_place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/1_floorplan.odb,global_place))
 $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_1_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_2_scan_stitch.odb,place))
+$(eval $(call layout_stage,3_cts,flow/cts.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/2_place.odb,cts))
+$(eval $(call layout_stage,4_route,flow/route.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/3_cts.odb,route))
+$(eval $(call layout_stage,6_final,flow/finish.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/4_route.odb,finish))
+
+# GDS from the final DEF and the kit's cell layouts; the SRAM macros have none and stay empty
+GDS_PYTHON ?= $(PYTHON_EXE)
+GDS_ALLOW_EMPTY ?= ^(fakeram_256x64|fakeregfile_64x64)$$
+$(LAYOUT)/6_final.gds.stamp: flow/gds.py $(LAYOUT)/6_final.odb
+	@md5sum flow/gds.py $(LAYOUT)/6_final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.gds.stamp
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_PYTHON) flow/gds.py $(LAYOUT)/6_final.def $@ > $(LAYOUT)/6_final_gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(LAYOUT)/6_final_gds.log; exit 1; }
+
+# insertion delay and skew of clk at each corner, on the final database unless CLOCK_DB names another
+CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
+clock_report: $(LAYOUT)/6_final.odb
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) $(PNR) flow/clock_report.tcl > $(LAYOUT)/clock_$$corner.log 2>&1 || status=1; \
+	  grep '^clock' $(LAYOUT)/clock_$$corner.log || tail -5 $(LAYOUT)/clock_$$corner.log; \
+	done; test $$status -eq 0
 
 # the router's database is unreadable for the picture tool, so it reads the DEF
 $(LAYOUT)/place.png: $(LAYOUT)/2_place.odb flow/picture.tcl flow/shrink_picture.py
@@ -43,6 +67,12 @@ $(LAYOUT)/place.png: $(LAYOUT)/2_place.odb flow/picture.tcl flow/shrink_picture.
 	  { tail -20 $(LAYOUT)/place_picture.log; exit 1; }
 	python3 flow/shrink_picture.py $(LAYOUT)/place_full.png $@
 
+$(LAYOUT)/route.png: $(LAYOUT)/6_final.odb flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(LAYOUT_DIR)/route_full.png PICTURE_WIRES=1 \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT)/route_picture.log; exit 1; }
+	python3 flow/shrink_picture.py $(LAYOUT)/route_full.png $@
+
 # each stage writes its DEF beside its database, placement its netlist too
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
 $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb ;
@@ -50,6 +80,10 @@ $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb ;
 floorplan: $(LAYOUT)/1_floorplan.odb
 global_place: $(LAYOUT)/2_1_global_place.odb
 place: $(LAYOUT)/2_place.odb $(LAYOUT)/place.png place_check
+cts: $(LAYOUT)/3_cts.odb
+route: $(LAYOUT)/4_route.odb
+final: $(LAYOUT)/6_final.odb $(LAYOUT)/route.png
+gds: $(LAYOUT)/6_final.gds
 
 place_check: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/2_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(LAYOUT_DIR)/1_floorplan.odb $(PNR) flow/check_placed.tcl \
