@@ -43,17 +43,22 @@ flip-flop at the size of its scan twin, and adds the macros:
    * - item
      - area (um2)
    * - standard cells at scan size
-     - 15,574
+     - 15,342
    * - four ``fakeram_256x64`` (16.72 x 42 um)
      - 2,809
    * - four ``fakeregfile_64x64`` (8.36 x 28 um)
      - 936
    * - core at 47 %
-     - 41,106
-   * - core, 1.5 : 1
-     - 248.3 x 165.5 um
+     - 40,610
+   * - core, 1.5 : 1, on the row and site grid
+     - 246.672 x 164.430 um
 
-The outline is fixed at RTL freeze from the frozen synthesis.
+The RTL was frozen at commit 3834a51, and the outline derived from its
+synthesis (88,653 cells, 15,341.6 um2 at scan size, with 3,745.3 um2 of
+macros) is fixed: a core of 246.672 x 164.430 um (1.500 : 1, 47.06 %) inside
+a die of 250.992 x 168.750 um (42,354.9 um2), with a margin of 2.16 um, a
+whole number of rows, sites and M4 and M5 tracks. The floorplan stage still
+prints the outline that its netlist alone would give, as a check.
 
 Floorplan
 ---------

@@ -9,7 +9,9 @@ tests it against a grid of up to 128 bins and writes one visibility stream per
 bin. It is hardened as one flat ASAP7 macro, ``mangalore_bin``, clocked at
 1066.7 MHz (937.5 ps).
 
-This document fixes the behaviour bit for bit. The reference model in
+This document fixes the behaviour bit for bit. The RTL that implements it was
+frozen at commit 3834a51; a later change to the RTL needs a reason from a
+report, a review or a failing test. The reference model in
 ``model/`` implements it, and the testbench checks the RTL against the model.
 Ports and registers are listed in the interface description (``doc/interface.rst``).
 

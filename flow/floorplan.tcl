@@ -41,11 +41,17 @@ set aspect 1.5
 set row_height 0.27
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set derived_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {round($derived_height * $aspect / $site_width) * $site_width}]
+
+# the outline was derived so from the synthesis of the RTL frozen at commit
+# 3834a51 and is fixed from then on; the derivation above only reports
+set core_width 246.672
+set core_height 164.430
 puts "outline: $cells cells of [format %.1f $cell_area] um2 with $flops flops at scan size"
 puts "outline: macros [format %.1f $macro_area] um2"
 puts "outline: core area ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization = [format %.1f $core_area] um2"
+puts "outline: this netlist alone would give [format %.3f $derived_width] x [format %.3f $derived_height] um"
 puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um,\
   utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
 

@@ -11,6 +11,9 @@ register files.
 
 ![placed layout](runs/place.png)
 
+The RTL was frozen at commit 3834a51, and the outline with it: a core of
+246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2).
+
 The block is **not signed off**. It is placed with setup met at the slow
 corner; the clock tree, routing, GDS and a whole sign-off run are the next
 work, and the open items stand in `signoff/pending`.
