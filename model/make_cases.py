@@ -900,6 +900,129 @@ def latency(case):
     case.end_frame()
 
 
+def tags(case):
+    case.frame()
+    taken = set()
+
+    def number():
+        value = case.random.getrandbits(32)
+        while value in taken:
+            value = case.random.getrandbits(32)
+        taken.add(value)
+        return value
+
+    def spot():
+        return case.random.uniform(30, 990), case.random.uniform(30, 480)
+
+    def place(numbers):
+        cx, cy = spot()
+        place_triangle(case, numbers, cx, cy, case.random.uniform(8, 20),
+                       case.random.uniform(1.0, 3.0))
+        return numbers
+
+    def slot_pair(bit, high_first):
+        low = number() & ~(1 << bit)
+        high = low | 1 << bit
+        taken.update((low, high))
+        return (high, low) if high_first else (low, high)
+
+    # one slot twice in a triangle, so the later vertex takes an overflow entry
+    within = []
+    for bit in range(10, 32):
+        for first, second in [(0, 1), (0, 2), (1, 2)]:
+            for high_first in (False, True):
+                numbers = [number(), number(), number()]
+                numbers[first], numbers[second] = slot_pair(bit, high_first)
+                within += place(numbers)
+        low = number() & ~(3 << 10 | 1 << bit)
+        other = 10 if bit != 10 else 11
+        trio = [low, low | 1 << bit, low | 1 << other]
+        taken.update(trio)
+        within += place(trio)
+
+    # repeated vertices, alone and beside a vertex of the same slot, with fresh numbers
+    # for each triangle so that none is a reuse
+    for bit in (10, 17, 23, 31):
+        for pattern in [(0, 0, 1), (0, 1, 0), (1, 0, 0), (0, 0, 0), (0, 0, 2), (0, 2, 0),
+                        (2, 0, 0)]:
+            roles = [*slot_pair(bit, bit & 1), number()]
+            roles[1], roles[2] = roles[2], roles[1]
+            for r in sorted(set(pattern)):
+                case.pixel(roles[r], *spot(), 1.5 + 0.3 * r)
+            within += [roles[r] for r in pattern]
+    case.draw(within, index32=1)
+
+    # the same slot in consecutive triangles, through a base_vertex that wraps
+    base_vertex = 0x9E3779B9
+    across = []
+    for bit in range(10, 32):
+        for high_first in (False, True):
+            pair = slot_pair(bit, high_first)
+            for vertex in pair:
+                numbers = [number(), number(), number()]
+                numbers[case.random.randrange(3)] = vertex
+                across += place(numbers)
+    indices = [(n - base_vertex) & 0xFFFFFFFF for n in across]
+    case.draw(indices, index32=1, base_vertex=base_vertex)
+    case.end_frame()
+
+
+def evictions(case):
+    case.frame()
+    columns, rows = 32, 30
+    width, height = 1024, 512
+
+    # three passes on tags of their own, so every slot is reallocated twice. Slots follow
+    # the mesh in bit-reversed order, which puts slots one low bit apart far apart in
+    # time, and the second pass runs backwards.
+    def reversed_bits(value):
+        return int(f"{value:010b}"[::-1], 2)
+
+    indices = []
+    last = (columns + 1) * (rows + 1) - 1
+    for tag, falling in [(0x0123, False), (0x2B81, True), (0x7F3C, False)]:
+        numbers = {}
+        for j in range(rows + 1):
+            for i in range(columns + 1):
+                logical = j * (columns + 1) + i
+                slot = reversed_bits(last - logical if falling else logical)
+                numbers[logical] = tag << 10 | slot
+                u = (i + 0.3 * (case.random.random() - 0.5)) / columns
+                v = (j + 0.3 * (case.random.random() - 0.5)) / rows
+                case.pixel(numbers[logical], width * (0.03 + 0.94 * u),
+                           height * (0.03 + 0.94 * v), 1.0 + v + 0.5 * u + 0.2 * falling)
+        indices += [numbers[n] for n in strip_indices(columns, rows)]
+
+    # the second holder of a slot stays queued behind eight triangles of 16 windows
+    # while another tag waits for the slot. A group takes eleven queue entries, so 192
+    # groups put the second holder in every entry with the slot in every corner.
+    def fresh_at(cx, cy, w):
+        number = case.fresh()
+        case.pixel(number, cx + case.random.uniform(-12, 12),
+                   cy + case.random.uniform(-12, 12), w)
+        return number
+
+    corners = [case.fresh() for _ in range(3)]
+    for number, (px, py) in zip(corners, [(-100, -100), (1200, -60), (500, 700)]):
+        case.pixel(number, px, py, 1.0)
+
+    for k in range(192):
+        held = 0x5000 << 10 | (37 * k + 5) % 1024
+        other = 0x6000 << 10 | (held & 1023)
+        row, column = divmod(k, 16)
+        cx, cy = 32 + 64 * column, 24 + 42 * row
+        case.pixel(held, cx, cy, 1.5)
+        case.pixel(other, 1024 - cx, 512 - cy, 2.5)
+        first = [held, fresh_at(cx + 40, cy - 30, 1.2), fresh_at(cx - 40, cy - 20, 1.2)]
+        second = [held, fresh_at(cx + 35, cy + 35, 1.3), fresh_at(cx - 30, cy + 20, 1.1)]
+        turn = k % 3
+        last = [other, fresh_at(1064 - cx, 522 - cy, 2.0), fresh_at(994 - cx, 492 - cy, 2.0)]
+        indices += front_facing(case, first) + corners * 8
+        indices += second[turn:] + second[:turn] + front_facing(case, last)
+    case.draw(indices, index32=1)
+    case.end_frame()
+
+
 def registers(case):
     writable = [reg.CONTROL, reg.GRID, reg.SCALE_X, reg.SCALE_Y, reg.BIAS_X, reg.BIAS_Y,
                 reg.MASK_BASE_LO, reg.MASK_BASE_HI, reg.BIN_BASE_LO, reg.BIN_BASE_HI,
@@ -975,6 +1098,8 @@ CASES_BY_NAME = {
     "reset_after": (reset_after, 110, "small mesh for the reset runs"),
     "registers": (registers, 111, "register writes and reads around frames"),
     "latency": (latency, 112, "a draw over twelve vertices that hits after its first triangles"),
+    "tags": (tags, 113, "vertex numbers that share a slot and differ in one high bit"),
+    "evictions": (evictions, 114, "every slot reallocated to new tags while old ones are queued"),
 }
 
 

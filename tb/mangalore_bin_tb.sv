@@ -886,7 +886,7 @@ module mangalore_bin_tb;
   endtask
 
   task automatic run_review();
-    string names [$] = '{"dr1", "dr2", "dr3", "dr4"};
+    string names [$] = '{"dr1", "dr2", "dr3", "dr4", "tags", "evictions"};
     for (int number = 1; case_exists($sformatf("cex_%0d", number)); number++)
       names.push_back($sformatf("cex_%0d", number));
     foreach (names[i])
@@ -973,6 +973,52 @@ module mangalore_bin_tb;
     end
   endtask
 
+  // address and data may change once reg_ack is high, but an access that a core reset
+  // repeats must use the ones held for its request
+  task automatic repeat_after_core_reset();
+    bit [31:0] value;
+    int        edges;
+
+    acquire_register_port();
+    @(posedge cfg_clk);
+    while (reg_ack !== 1'b0)
+      @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    reg_we = 1;
+    reg_addr = SCALE_X;
+    reg_wdata = 32'h0001_3C3C;
+    reg_req = 1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < REGISTER_TIMEOUT_EDGES) begin
+      @(posedge cfg_clk);
+      edges++;
+    end
+    #(DRIVE_DELAY);
+    reg_addr = BIAS_Y;
+    reg_wdata = 32'h0002_C3C3;
+    assert_core_reset();
+    release_core_reset();
+
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < REGISTER_TIMEOUT_EDGES) begin
+      @(posedge cfg_clk);
+      edges++;
+    end
+    if (reg_ack !== 1'b1)
+      error("write held through a core reset not performed after it");
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    while (reg_ack !== 1'b0)
+      @(posedge cfg_clk);
+    release_register_port();
+
+    register_shadow[SCALE_X[11:2]] = 32'h0001_3C3C & field_mask(SCALE_X);
+    register_read(SCALE_X, value);
+    check_register(SCALE_X, value, "after a write repeated by a core reset");
+    register_read(BIAS_Y, value);
+    check_register(BIAS_Y, value, "after a write to SCALE_X repeated by a core reset");
+  endtask
+
   task automatic run_core_reset();
     bit [31:0] value;
     bit        completed;
@@ -989,6 +1035,7 @@ module mangalore_bin_tb;
     if (!completed || value !== ID_VALUE)
       error($sformatf("read of ID in the first cycle after a core reset gave %h", value));
     check_reset_values("after a core reset");
+    repeat_after_core_reset();
 
     // traffic to interrupt
     response_delay = 40;
