@@ -16,7 +16,7 @@ include scripts/checks.mk
 
 .PHONY: all model-test cases-check bench early placed-check ci signoff clean
 
-all: place
+all: gds clock_report
 
 # reference model and its cases
 model-test:
@@ -36,8 +36,13 @@ early: $(LAYOUT)/2_place.def
 ci:
 	bash scripts/ci.sh
 
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+# the whole sign-off of a layout rebuilt to GDS, then the project's own checks;
+# both run, and either failing fails the target
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
