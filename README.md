@@ -55,6 +55,7 @@ run.
 |---|---|
 | `make ci` | the test command: model tests, cases up to date, the bench through sign-off's function checks, synthesis, placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off checks of the placed design |
 | `make` | synthesis and placement into `build/` |
+| `make views` | the block's abstract LEF and its Liberty models at the slow and fast corners, from the final layout, in `build/layout` |
 | `make model` | the protocol models of the position cache (outside CI, about three minutes) |
 | `make signoff` | the whole sign-off run |
 
