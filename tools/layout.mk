@@ -14,16 +14,20 @@ export LAYOUT_NETLIST = $(abspath $(NETLIST))
 export LAYOUT_SDC = $(abspath $(SDC))
 export LAYOUT_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 
-.PHONY: floorplan global_place place place_check cts route final gds clock_report layout-inputs
+.PHONY: floorplan global_place place place_check cts route final gds views clock_report layout-inputs
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and gets a new date only when one of them differs
-define layout_stage
+define content_stamp
 $(LAYOUT)/$(1).stamp: $(2) layout-inputs
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@echo "threads $(LAYOUT_THREADS) platform $(PLATFORM_DIR)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define layout_stage
+$(call content_stamp,$(1),$(2))
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).stamp
 	$(PNR) flow/$(3).tcl > $(LAYOUT)/$(1).log 2>&1 || \
@@ -52,6 +56,25 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.gds.stamp
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_PYTHON) flow/gds.py $(LAYOUT)/6_final.def $@ > $(LAYOUT)/6_final_gds.log 2>&1 || \
 	  { rm -f $@; tail -20 $(LAYOUT)/6_final_gds.log; exit 1; }
 
+# the block's abstract and its timing model at each corner, for the top. Every corner has a
+# session of its own, because with both loaded the fast model takes the slow clock-to-output.
+# The constraints lose their driving cells, which the model would otherwise add to every arc.
+$(LAYOUT)/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define view_corner
+$(call content_stamp,views_$(1),flow/views.tcl flow/kit.tcl flow/design_checks.tcl $(LAYOUT)/views.sdc $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef)
+
+$(LAYOUT)/mangalore_bin_$(2).lib: $(LAYOUT)/views_$(1).stamp
+	VIEW_CORNER=$(1) VIEW_SDC=$(LAYOUT_DIR)/views.sdc $(PNR) flow/views.tcl > $(LAYOUT)/views_$(1).log 2>&1 || \
+	  { rm -f $$@; tail -30 $(LAYOUT)/views_$(1).log; exit 1; }
+endef
+
+$(eval $(call view_corner,slow,ss))
+$(eval $(call view_corner,fast,ff))
+$(LAYOUT)/mangalore_bin.lef: $(LAYOUT)/mangalore_bin_ss.lib ;
+
 # insertion delay and skew of clk at each corner, on the final database unless CLOCK_DB names another
 CLOCK_DB ?= $(LAYOUT_DIR)/6_final.odb
 clock_report: $(LAYOUT)/6_final.odb
@@ -73,9 +96,11 @@ $(LAYOUT)/route.png: $(LAYOUT)/6_final.odb flow/picture.tcl flow/shrink_picture.
 	  { tail -20 $(LAYOUT)/route_picture.log; exit 1; }
 	python3 flow/shrink_picture.py $(LAYOUT)/route_full.png $@
 
-# each stage writes its DEF beside its database, placement its netlist too
+# each stage writes its DEF beside its database, placement its netlist too, and the last
+# stage its parasitics
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
 $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb ;
+$(LAYOUT)/6_final.spef: $(LAYOUT)/6_final.odb ;
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 global_place: $(LAYOUT)/2_1_global_place.odb
@@ -84,6 +109,7 @@ cts: $(LAYOUT)/3_cts.odb
 route: $(LAYOUT)/4_route.odb
 final: $(LAYOUT)/6_final.odb $(LAYOUT)/route.png
 gds: $(LAYOUT)/6_final.gds
+views: $(LAYOUT)/mangalore_bin.lef $(LAYOUT)/mangalore_bin_ss.lib $(LAYOUT)/mangalore_bin_ff.lib
 
 place_check: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/2_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(LAYOUT_DIR)/1_floorplan.odb $(PNR) flow/check_placed.tcl \
