@@ -71,7 +71,7 @@ um2.
      - 16,423
      - ``005-slotted-v7-and-shift-hold.rst``
    * - 006
-     - uncommitted flow
+     - 7b1f119
      - GDS
      - +17.7
      - 0
