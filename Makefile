@@ -16,7 +16,7 @@ include scripts/checks.mk
 
 .PHONY: all model-test cases-check bench early placed-check ci signoff clean
 
-all: gds clock_report
+all: gds clock_report views
 
 # reference model and its cases
 model-test:
