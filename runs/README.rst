@@ -80,3 +80,13 @@ um2.
      - 0
      - 16,422
      - ``006-hold-after-routing.rst``
+   * - 007
+     - 175a010
+     - sign-off
+     - +25.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 16,422
+     - ``007-first-signoff.rst``
