@@ -14,9 +14,8 @@ register files.
 The RTL was frozen at commit 3834a51, and the outline with it: a core of
 246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2).
 
-The block is **not signed off**. It is placed with setup met at the slow
-corner; the clock tree, routing, GDS and a whole sign-off run are the next
-work, and the open items stand in `signoff/pending`.
+The block is **not signed off**: the first whole sign-off run left the IR
+drop, the port buffers and one logic check open (see Status).
 
 ## Targets and results
 
@@ -26,28 +25,32 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 | target (specification) | limit | measured | commit, run |
 |---|---|---|---|
 | core clock | 937.5 ps | 937.5 ps in every run | all |
-| setup at SS, 0.63 V, 100 C, OCV, after placement | no violation | +36.6 ps worst, 0 TNS (ideal clocks, placement parasitics) | 3834a51, run 003 |
-| setup and hold, extracted, SS and FF | no violation | not yet routed | open |
+| setup at SS, 0.63 V, 100 C, with OCV | no violation | +25.8 ps worst on extracted wires (sign-off) | 175a010, run 007 |
+| hold at SS and FF | no violation | +7.0 ps worst at FF (sign-off) | 175a010, run 007 |
 | sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.504 (32-bit indices 0.393, a full-grid triangle in every batch 0.356) | 3834a51, bench runs `workload`, `workload32`, `full_grid` |
-| latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 27 fast triangles, none late | bench run `latency`, `make latency` |
-| outline | 1.5 : 1 at 47 % starting utilization | 246.7 x 164.4 um, 47.4 % with taps | 3834a51, run 003 |
-| signal layers | M1 to M7 | M1 to M7 (placed-design check) | 3834a51, run 003 |
-| SLVT share | at most 28 % of cells | 6.6 % after placement | 3834a51, run 003 |
-| clock insertion delay, skew | at most 350 ps, 80 ps | no tree yet | open |
-| static IR drop | at most 2 % per rail | not analysed yet | open |
-| placed cells | about 50,000 (estimate) | 94,052; the estimate is corrected in `doc/plan.rst` | 3834a51, run 003 |
-| scan | 16 balanced chains | 16 chains of 1,331 and 1,332 flops, shifted through in the four-state simulator | 3834a51, run 003, `make scan-shift` |
+| latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 27 fast triangles, none late | 3834a51, bench run `latency`, `make latency` |
+| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 47.47 % at the floorplan, 50.2 % final | 175a010, run 007 |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | 175a010, run 007 |
+| SLVT share | at most 28 % of cells | 3.1 % of 100,096 cells | 175a010, run 007, `make targets` |
+| clock insertion delay, skew | at most 350 ps, 80 ps | 274.3 ps and 13.2 ps at SS, 178.0 ps and 14.9 ps at FF | 175a010, run 006, `make clock` |
+| static IR drop | at most 2 % per rail | 7.27 % VDD, 7.13 % VSS (at the corner-turn macros; an estimate, the SRAM views are typical only) | 175a010, run 007 (open) |
+| DRC, LVS | clean | clean | 175a010, run 007 |
+| placed cells | about 50,000 (estimate) | 100,096 with buffers and the clock tree; the estimate is corrected in `doc/plan.rst` | 175a010, run 007 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,329 and 1,330 flops, shifted through in the four-state simulator | 175a010, run 007, `make scan-shift` |
 
 ## Status
 
-Closed: the RTL of every unit, the protocol models of the position cache, the
-reference model and its cases, the testbench with all eleven runs passing
-(99.6 % of lines and 98.5 % of branches covered), the workload's rate,
-constraints for both modes, synthesis, and placement with setup met and the
-floorplan and scan checks passing.
+The RTL is frozen, and the first whole sign-off (run 007) passes every check
+of function, logic, timing, layout and the decks but three. Open, each with
+its figure and cause in `signoff/pending`:
 
-Open: the clock tree, routing, GDS, power and IR drop, and the whole sign-off
-run.
+- static IR drop, 7.3 % against 2 %, at the east end of the grid;
+- port buffers, which placement now inserts (run 008), not yet signed off
+  whole;
+- the rtl check, whose RTL reader ran out of memory beside other jobs.
+
+The block is therefore not signed off. The power and drop figures rest on the
+typical-only SRAM views and are estimates.
 
 ## Using the repository
 
