@@ -75,7 +75,12 @@ input and output that switches (run 008).
    fail drop/VDD: 7.2747 % (at most 2), 50.9 mV at u_cturn.g_macro[1].u_turn.u_macro (203.764, 65.04)
    fail drop/VSS: 7.1336 % (at most 2), 49.9 mV at u_cturn.g_macro[1].u_turn.u_macro (203.764, 65.04)
 
-The four corner-turn macros read 0.649 to 0.662 V against 0.7 V, and the
+.. image:: drop_vdd.png
+
+The map (``drop_vdd.png``, drawn by ``scripts/drop_map.py`` from the run's
+VDD voltage table, 1 um a pixel, blue at no drop and red at 7.5 %) shows a
+broad drop of 2.5 to 4 % over the core, with the peaks at the macros. The
+four corner-turn macros read 0.649 to 0.662 V against 0.7 V, and the
 standard cells east of x = 200 um about 0.672 V, while cells at the west edge
 read 0.689 V. The east region draws the most current, and each M7-to-M8
 crossing holds 24 cuts since the slots that satisfy V7.M8.AUX.2 (run 005),
