@@ -7,6 +7,9 @@ read_constraints $::env(LAYOUT_SDC)
 
 # repair of slews, loads and long wires, scan_en's tree among them, follows the stitching
 # at once: the chains take the placement's order, so no second global pass is needed
+# a buffer on every input and output that switches, so that the block's
+# integration sees one known cell at each pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -90,3 +90,13 @@ um2.
      - 0
      - 16,422
      - ``007-first-signoff.rst``
+   * - 008
+     - place stage of the next commit
+     - GDS, partial sign-off
+     - +33.5
+     - 0
+     - +6.6
+     - 0
+     - 0 (router)
+     - 16,498
+     - ``008-port-buffers.rst``

@@ -45,8 +45,8 @@ of function, logic, timing, layout and the decks but three. Open, each with
 its figure and cause in `signoff/pending`:
 
 - static IR drop, 7.3 % against 2 %, at the east end of the grid;
-- port buffers, which placement now inserts (run 008), not yet signed off
-  whole;
+- port buffers, which placement now inserts (run 008: setup +33.5 ps and
+  hold +6.6 ps at sign-off's corners), not yet signed off whole;
 - the rtl check, whose RTL reader ran out of memory beside other jobs.
 
 The block is therefore not signed off. The power and drop figures rest on the
