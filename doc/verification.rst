@@ -154,9 +154,8 @@ counted, 128 of them over the bound, and the run failed.
 Results
 -------
 
-The checks were run on a placed build (``2_place``, 93,672 cells) without a
-clock tree. The clock check was run on a separate build that had reached
-``3_cts`` with placement-estimated wires.
+The checks were last run on the final layout of run 007 (``6_final``, 100,096
+cells).
 
 .. list-table::
    :header-rows: 1
@@ -164,30 +163,27 @@ clock tree. The clock check was run on a separate build that had reached
    * - check
      - result
    * - ``scan-shift``
-     - pass, 16 chains of 1,331 and 1,332 flip-flops, 64 bits compared on
-       each, 1,396 cycles
+     - pass, 16 chains of 1,329 and 1,330 flip-flops, 64 bits compared on
+       each, 1,394 cycles at 10 ns
    * - ``four-state``
-     - pass, both runs on the RTL, the synthesized and the placed netlist
+     - pass, ``registers`` and ``core_reset`` on the RTL, the synthesized and
+       the final netlist
    * - ``targets``
-     - pass: core 246.67 x 164.43 um (1.500 : 1), 47.42 % at the floorplan,
-       48.56 % after placement, chains of 1,331 and 1,332, SLVT 7.07 %
-       (6,618 of 93,672 cells)
+     - pass: core 246.67 x 164.43 um (1.500 : 1), 47.47 % at the floorplan,
+       50.16 % final, chains of 1,329 and 1,330, SLVT 3.11 % (3,117 of 100,096
+       cells)
    * - ``latency``
-     - fail: 27 of 14,027 triangles in the eleven runs reached the assertion,
-       all from the ``latency`` run, none late (8 cycles for one window, 9 for
-       two, 11 for four); the check fails because the ``workload`` run fails
+     - pass: 27 triangles of the ``latency`` run reach the assertion, none
+       late, the worst 8 cycles beyond its extra windows; every bench run
+       passes
    * - ``clock``
-     - fails on the placed build, which has no final database. On the ``3_cts``
-       database: 289.4 ps and 21.1 ps at the slow corner, 187.1 ps and
-       18.2 ps at the fast corner
+     - pass: 261.2 to 274.3 ps with 13.2 ps of skew at the slow corner, 163.1
+       to 178.0 ps with 14.9 ps at the fast corner
 
-In the ten runs that stream triangles faster than their misses return, every
-triangle meets contention. The ``latency`` run spaces the index beats 320
-cycles apart, so that later triangles of its draw find their vertices valid
-and the pipeline empty, and those triangles reach the assertion. The
-``workload`` run fails its frame-order check (``descriptor 2 began a
-frame before the last one completed``) besides the rate of 0.441 triangles a
-cycle, in the four-state simulator and in Verilator alike.
+The ``latency`` run spaces the index beats 320 cycles apart, so that later
+triangles of its draw find their vertices valid and the pipeline empty. In
+the other runs triangles stream faster than their misses return, so every
+triangle meets contention there.
 
 Checks of the sign-off command
 ------------------------------
