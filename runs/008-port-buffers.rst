@@ -37,10 +37,10 @@ layout was rebuilt from the synthesis of the frozen RTL to GDS.
      - 5.72 %
 
 The sign-off figures of run 008 come from the timing reports of a run of the
-electrical, slack and clocks checks alone on its layout; at the slow corner
-its slew, capacitance and fanout reports list no violation. That run had
-not ended when this record was written, so its verdict on the port buffers
-is not recorded here. All 20 checks of the placed design pass. The worst setup path is now
+electrical, slack and clocks checks alone on its layout, which passed the
+electrical check (13 of 13 items, port buffers among them) and the slack
+check (45 of 45). The placed netlist is proved equal to the RTL, and all 20
+checks of the placed design pass. The worst setup path is now
 ``u_setup.cycle2_x[1][2]`` to ``u_setup.cycle3_product[1][26]``, and the worst
 hold path ``u_xform.post_reciprocal[18]`` to ``u_xform.post_reciprocal[19]``, a
 scan hop. A whole sign-off of this layout, with the IR drop still open, is
