@@ -5,6 +5,7 @@ The RTL frozen at commit 3834a51 was taken through the committed flow of
 commit 175a010 to GDS (the layout of run 006, rebuilt in the project's build
 folder with identical figures), and the sign-off command was run on it whole.
 The verdict is not a pass: three checks failed and one could not complete.
+The run took 77 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +21,18 @@ The verdict is not a pass: three checks failed and one could not complete.
      - size, structure, equiv, crossings
      - rtl: not completed, see below
    * - timing
-     - slack (45 items), corners, parasitics
+     - slack (45 items), corners, parasitics, clocks, sdc, constrained,
+       exceptions
      - electrical: ``port_buffers``
    * - layout
-     - placement, macros, grid, power
+     - placement, macros, grid, power, routing
      - ir
    * - decks
      - drc, lvs
      -
+   * - project
+     - lock, goals
+     - record: no ``runs/signoff.csv`` yet
 
 Timing on extracted wires at the sign-off corners:
 
@@ -92,10 +97,17 @@ limit (exit -9) while the whole run shared the machine with other jobs, and a
 second attempt alone had taken 29 GB of the 47 GB when it was stopped to let
 the whole run finish. It must run alone.
 
-Unchecked
----------
+Remaining checks
+----------------
 
-The routing check and the timing audits (sdc, constrained, exceptions,
-clocks) were still running when this record was written; their results go
-into the next record. No ``runs/signoff.csv`` exists yet, so the record check
-has nothing to compare.
+The routing check (6 items), the timing audits (sdc 21, constrained 19,
+exceptions 3, clocks 13 items) and the goal on the workload's rate passed.
+The verdict line of the run::
+
+   SIGNOFF FAIL mangalore_bin (not signed off): 25 passed; failed: rtl, ir,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check failed because no ``runs/signoff.csv`` exists yet; the next
+whole run is to be made with ``--record`` and its file committed. Its figures
+were: die 42,355 um2, core 40,560 um2, cell area 16,434 um2, wire length
+749,960 um, power 75.67 mW, setup slack +25.8 ps, hold slack +7.0 ps.
