@@ -212,7 +212,7 @@ description has every input registered at the block edge. They meet the
 470 ps budget in synthesis but leave the least room of the port paths.
 
 The timer on the netlist, with ideal clocks and no buffering, reports
--872 ps (synthesis) and -276 ps (laypnr) on the pointer updates of
+-872 ps (synthesis) and -276 ps (the layout tool) on the pointer updates of
 ``u_packer``. These nets fan out to 128 to 210 flops and are left to
 placement to buffer (316 such nets), so neither figure is a slack of the
 design.
@@ -272,7 +272,7 @@ target failed as it should. It did not name the changed gate.
 
 Sign-off's early run on the synthesized netlist passed the checks lock, sdc,
 constrained and exceptions in both modes (``SIGNOFF PARTIAL``, 44,704 timed
-endpoints, 506 of them under the 10 exceptions). laypnr's ``check_setup`` is
+endpoints, 506 of them under the 10 exceptions). the layout tool's ``check_setup`` is
 clean in the shift mode and lists only the two reset inputs, which are bounded
 by ``set_max_delay``, in the functional mode.
 
