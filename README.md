@@ -15,7 +15,7 @@ The RTL was frozen at commit 3834a51, and the outline with it: a core of
 246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2).
 
 The block is **not signed off**: the first whole sign-off run left the IR
-drop, the port buffers and one logic check open (see Status).
+drop, the port buffers, the rtl check and the run record open (see Status).
 
 ## Targets and results
 
@@ -40,15 +40,16 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 
 ## Status
 
-The RTL is frozen, and the first whole sign-off (run 007) passes every check
-of function, logic, timing, layout and the decks but three. Their state, with
-the open ones in `signoff/pending`:
+The RTL is frozen, and the first whole sign-off (run 007) passes 25 checks of
+function, logic, timing, layout and the decks. Four failed or did not
+complete; their state, with the open ones in `signoff/pending`:
 
 - static IR drop, 7.3 % against 2 %, at the east end of the grid;
 - port buffers, closed by run 008 (a buffer on every port; the electrical
   and slack checks pass on its layout, with setup +33.5 ps and hold +6.6 ps),
   whose layout has not had a whole run yet;
-- the rtl check, whose RTL reader ran out of memory beside other jobs.
+- the rtl check, whose RTL reader ran out of memory beside other jobs;
+- the run record, since no `runs/signoff.csv` existed for the first run.
 
 The block is therefore not signed off. The power and drop figures rest on the
 typical-only SRAM views and are estimates.
@@ -57,11 +58,11 @@ typical-only SRAM views and are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, the bench through sign-off's function checks, synthesis, placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off checks of the placed design |
-| `make` | synthesis and placement into `build/` |
+| `make ci` | the test command: model tests, cases up to date, the bench with coverage and mutants through sign-off's function checks, synthesis, placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off checks of the placed design |
+| `make` | synthesis, layout to GDS, the clock report and the hand-off views into `build/` |
 | `make views` | the block's abstract LEF and its Liberty models at the slow and fast corners, from the final layout, in `build/layout` |
 | `make model` | the protocol models of the position cache (outside CI, about three minutes) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`) |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the flow's tools listed with their versions in
