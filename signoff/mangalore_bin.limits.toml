@@ -98,3 +98,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_triangles_per_cycle"
 min = 0.5
+
+# outline fixed at RTL freeze: 1.5 to 1 at 47 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42355
