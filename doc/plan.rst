@@ -16,19 +16,94 @@ hierarchy does not apply here.
 Size
 ----
 
-The first estimate, 50,000 placed cells with about 17,600 flip-flops, came
-from the plan's unit estimates. The first synthesis of the complete RTL gave
-90,911 cells with 21,975 flip-flops and an area of 17,901 um2 at the slow
-corner, and placement holds about 94,000 cells without taps. The cache
-control (``ifc`` and ``pcache``, about 44,000 cells with 10,600 flip-flops)
-and the corner-turn with the packer (about 17,000 cells with 7,100
-flip-flops) are twice their estimates: the slot states, the triangle queue
-with its lock comparators, the 128 write pointers and the 128-bit staging of
-the packer were estimated at the size of their storage alone. The estimate is
-corrected to about 95,000 placed cells. No logic is added or removed to reach
-a size. The window, the sizing parameter, stays at 4 x 2: at 2 x 2 it saves
-about 1,300 cells and at 4 x 4 it adds about 1,600, which does not bring the
-count near the first estimate either way.
+The first estimate, 50,000 cells with about 17,600 flip-flops, came from the
+unit estimates of this plan. In the first full synthesis, of commit a7255cf,
+the cache control (``ifc`` and ``pcache``, 45,140 cells with 10,690
+flip-flops) and the corner-turn with the packer (16,798 cells with 7,053
+flip-flops) came out well above the 19,000 and 13,000 cells planned for them,
+because the slot states, the triangle queue with its lock comparators, the 128
+write pointers and the 128-bit staging of the packer were estimated at the
+size of their storage alone (First full synthesis, section Cells by unit). No
+logic is added or removed to reach a size. The window, the sizing parameter,
+stays at 4 x 2. In the same synthesis a 2 x 2 window saved 2,186 cells and a
+4 x 4 window added 634 (section Window size), which does not bring the count
+near the first estimate either way.
+
+``make cells`` counts the cells of the synthesized netlist and of a layout
+database by kind. The figures below are of the baseline build of 03646ae,
+whose final count equals that of run 009. Fill cells (642,939 in the final
+layout) are left out.
+
+.. list-table:: Cells of the baseline build of 03646ae
+   :header-rows: 1
+
+   * - kind
+     - after synthesis
+     - after placement
+     - final
+   * - logic from synthesis
+     - 67,503
+     - 65,895
+     - 65,615
+   * - flip-flops
+     - 21,283
+     - 21,283
+     - 21,283
+   * - port buffers
+     -
+     - 744
+     - 744
+   * - other repair buffers
+     -
+     - 7,034
+     - 6,948
+   * - logic rebuilt by setup repair
+     -
+     - 952
+     - 1,185
+   * - clock tree buffers
+     -
+     -
+     - 965
+   * - hold buffers
+     -
+     -
+     - 7,685
+   * - standard cells
+     - 88,786
+     - 95,908
+     - 104,425
+   * - taps and end caps
+     -
+     - 5,711
+     - 5,711
+   * - macros
+     - 8
+     - 8
+     - 8
+
+The logic from synthesis holds the 249 clock gates and the tie cells, 282 in
+the final layout, of which placement repair made 280 copies so that no tie
+drives too many pins. Repair removes or rebuilds 1,888 of the synthesized
+cells by the final layout. The port buffers are 414 on inputs, 324 on outputs
+and 6 on scan outputs. Global placement, which repairs slews and loads as it
+places, adds 6,911 of the other repair buffers, and setup repair the rest.
+The clock tree holds 957 buffers in the tree of ``clk`` and 8 in that of the
+configuration registers. Hold repair adds 4,165 buffers after the clock tree
+and 3,520 in the routing stage, and 6,910 of the 7,685 lie on scan hops,
+where a flip-flop's output reaches the next scan input with no logic between.
+
+The standard cells take 13,807.8 um2 after synthesis, before the scan swap,
+and 16,773.0 um2 in the final layout, beside 166.5 um2 of taps and
+3,745.3 um2 of macros.
+
+The estimate is corrected to about 104,000 standard cells in the final layout.
+It starts from the synthesized count and adds, for this design, 0.36 hold
+buffers and 0.045 clock tree buffers for every flip-flop, one buffer for every
+switching port, and about 7,000 repair buffers and 1,200 rebuilt cells, less
+about 1,900 synthesized cells that repair removes or rebuilds. About 96,000
+of these cells are placed before the clock tree, which is where the earlier
+estimate of 95,000 stopped.
 
 Outline
 -------

@@ -12,7 +12,7 @@ CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_COPIES = $(CHECKS_OUT)/cells
 OWN_CHECKS = scan-shift four-state targets latency clock
 
-.PHONY: own-checks scan-shift four-state targets latency clock netlist-cells
+.PHONY: own-checks scan-shift four-state targets latency clock netlist-cells cells
 
 # every check runs, so that one failure hides no other
 own-checks:
@@ -99,5 +99,23 @@ clock:
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $(CHECKS_CLOCK_DB)) $(PNR) flow/clock_report.tcl \
 	    > $(CHECKS_OUT)/clock/$$corner.log 2>&1 || failed=1; \
 	  grep '^clock' $(CHECKS_OUT)/clock/$$corner.log || { tail -5 $(CHECKS_OUT)/clock/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# cells by kind in the synthesized netlist and in the final database, a report with no limit
+cells:
+	@for file in $(CHECKS_SYNTH_NETLIST) $(CHECKS_DB); do \
+	  test -f $$file || { echo "cells: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_OUT)/cell_counts
+	@failed=0; \
+	for design in synth layout; do \
+	  case $$design in \
+	    synth) source=$(abspath $(CHECKS_SYNTH_NETLIST)) ;; \
+	    layout) source=$(abspath $(CHECKS_DB)) ;; \
+	  esac; \
+	  echo "$$design:"; \
+	  CELLS_SOURCE=$$source $(PNR) scripts/cell_breakdown.tcl > $(CHECKS_OUT)/cell_counts/$$design.log 2>&1 || failed=1; \
+	  grep '^cells' $(CHECKS_OUT)/cell_counts/$$design.log || { tail -5 $(CHECKS_OUT)/cell_counts/$$design.log; failed=1; }; \
 	done; \
 	test $$failed -eq 0

@@ -1,0 +1,402 @@
+Mangalore-BIN integration
+=========================
+
+``mangalore_bin`` is one flat ASAP7 hard macro with four ``fakeram_256x64``
+cache banks and four ``fakeregfile_64x64`` corner-turn register files inside.
+It runs on ``clk`` at 937.5 ps (1066.7 MHz) and on ``cfg_clk`` at 5.0 ns, and
+every port of an interface is registered at the block edge. The function,
+ports and registers are defined in the Mangalore-BIN specification and the
+Mangalore-BIN interface description.
+
+Every measured figure names the run that made it.
+
+Outline
+-------
+
+The outline was fixed with the RTL at commit 3834a51 and does not change
+between runs. The origin is the lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 250.992 x 168.750 um (42,354.9 um2)
+   * - core
+     - 246.672 x 164.430 um, inset by 2.16 um on every side
+   * - rows
+     - 609 rows of 0.27 um, sites of 0.054 um
+
+Pins
+----
+
+The block has 817 signal pins. Pins on the north and south edges are
+0.024 x 0.084 um shapes on M5, and pins on the east and west edges are
+0.084 x 0.024 um shapes on M4. Neighbouring pins are at least 0.096 um apart,
+two routing tracks. ``clk`` and the scan pins have fixed places. The other
+pins are placed by the flow inside the span of their group, so their exact
+positions are taken from the abstract LEF of the release.
+
+.. list-table:: Pins by edge (baseline build of 03646ae)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (um)
+     - pins
+   * - south
+     - ``clk``
+     - M5
+     - x = 2.988
+     - 1
+   * - south
+     - ``reg_*``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``
+     - M5
+     - x = 5.004 to 53.388
+     - 84
+   * - south
+     - ``draw_*``
+     - M5
+     - x = 118.668 to 201.516
+     - 130
+   * - west
+     - ``vreq_*``, ``pret_*``
+     - M4
+     - y = 2.220 to 164.940
+     - 186
+   * - east
+     - ``m_axi_*``
+     - M4
+     - y = 4.716 to 122.796
+     - 384
+   * - north
+     - ``scan_in[i]``, ``scan_out[i]``
+     - M5
+     - x = 6.012 to 244.956, one pair about every 15.4 um
+     - 32
+
+``scan_in[i]`` lies west of ``scan_out[i]``, and the pairs run from chain 0
+at the west end to chain 15 at the east end. The supply pins are described
+under Supply.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use inside the block
+   * - M1
+     - cell pins, supply rails
+   * - M2
+     - supply rails, signals
+   * - M3, M4
+     - signals
+   * - M5
+     - signals, supply straps
+   * - M6, M7
+     - signals, supply straps, the upper levels of the clock tree
+   * - M8, M9
+     - supply mesh of 1.6 um straps at a 5.4 um pitch for each net
+
+The SRAM macros use M1 to M4 inside their outlines, and the supply straps on
+M5 to M7 are denser over them. No signal is routed above M7 inside the block,
+and the top routes no signal across it. The abstract LEF obstructs M1 to M9
+and the implant layers over the whole die (baseline build of 03646ae), so the
+top's router treats the block as a full blockage on every layer and reaches
+it only at its pins. The top's supply grid meets the block at the M9 straps.
+
+Clocks
+------
+
+``clk`` enters at the south-west corner of the south edge, where the GPU clock
+spine ends. A balanced tree built from the pin drives every register and the
+clock pins of all eight macros, so the top balances its own tree against the
+insertion delay below. The delay is midway between the early and the late
+arrival at each sink, on extracted wires, so the derates cancel.
+
+.. list-table:: Insertion delay of ``clk``
+   :header-rows: 1
+
+   * - corner
+     - insertion delay (ps)
+     - skew (ps)
+     - mean (ps)
+   * - SS, 0.63 V, 100 C
+     - 260.9 to 275.6 (run 009)
+     - 14.7 (run 009)
+     - 267.3 (baseline build of 03646ae)
+   * - FF, 0.77 V, 0 C
+     - 164.0 to 178.6 (run 009)
+     - 14.6 (run 009)
+     - 170.5 (baseline build of 03646ae)
+
+The mean is over the 21,207 register and 12 macro clock pins of ``clk``. The
+baseline build gives the same range and skew as run 009.
+
+The limits of the specification are 350 ps of insertion delay and 80 ps of
+skew at every corner. The Liberty models of the block carry the tree's delay
+in their arcs.
+
+``cfg_clk`` clocks only the front end of the register port. It is
+asynchronous to ``clk``, crosses into the core through two-flop synchronisers
+and needs no balancing against it. Its registers sit behind a clock
+multiplexer and have a tree of their own. In test mode the multiplexer hands
+them ``clk``, and ``cfg_clk`` is then an ordinary input.
+
+Resets
+------
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port's front end.
+Both are active low and asynchronous to every clock. Each passes a
+synchroniser of four flip-flops on its own clock. The input clears the first
+two asynchronously, and the last two are plain flip-flops, so the logic takes
+the reset synchronously on a timed edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - input falls
+     - the logic is in reset from the third rising edge of its clock
+   * - input rises
+     - the logic runs again from the fifth rising edge of its clock
+
+The path from each reset pin to the clear pins of its synchroniser is bounded
+by 937.5 ps and has no hold check. In test mode the synchronisers pass both
+reset inputs straight through.
+
+The memory port and the shader cluster's interface belong to the GPU core's
+reset domain. Their partners must be reset with ``rst_n``, and every
+outstanding transfer is then abandoned on both sides. While the core is in
+reset, ``draw_ready``, ``pret_ready``, ``vreq_valid``, ``m_axi_arvalid``,
+``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
+are low, from the third rising edge of ``clk`` after ``rst_n`` falls. In the
+two cycles before, the block runs on, and the partners, being in reset
+themselves, must present no transfer.
+
+On the register port, ``reg_ack`` falls within four ``cfg_clk`` cycles of the
+start of a core reset and stays low until the core has left reset. An
+acknowledge seen in those cycles belongs to an access performed before the
+reset. A request that is pending during a core reset is performed once the
+core leaves reset, also when it had been performed before. A reset of
+``cfg_rst_n`` alone clears only the port's front end. An access that the
+core has already performed then completes without an acknowledge, and one
+that the core has not yet seen is dropped. Register contents and traffic are
+not affected.
+
+Port timing
+-----------
+
+The budgets are the share of the period that lies outside the block, counted
+from the mean arrival of the clock at the block's registers. An input delay
+is the latest arrival of the data at the pin, and an output delay is the time
+that the top needs after the pin. The block takes the rest of the period.
+Every minimum delay is 0 ps. Inputs are timed with a ``BUFx4_ASAP7_75t_R``
+driver, and every port with a load of 10 fF.
+
+.. list-table:: Budgets in the functional mode
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``m_axi_*``
+     - east
+     - ``clk``
+     - 470
+     - 470
+   * - ``vreq_*``, ``pret_*``
+     - west
+     - ``clk``
+     - 375
+     - 375
+   * - ``draw_*``
+     - south
+     - ``clk``
+     - 420
+     - 420
+   * - ``reg_*``
+     - south
+     - ``cfg_clk``
+     - 2,000
+     - 2,000
+   * - ``scan_in``, ``scan_out``
+     - north
+     - ``clk``
+     - 234
+     - 234
+
+The ready inputs of the output channels (``m_axi_arready``,
+``m_axi_awready``, ``m_axi_wready``, ``vreq_ready``) pass one gate into the
+enable of their channel's output register and have the same budget as the
+other inputs. ``test_mode`` and ``scan_en`` are held at 0 in the functional
+mode. In the shift mode every port but ``clk`` has 2,500 ps of the 10 ns
+period outside the block, in both directions.
+
+Scan
+----
+
+Scan test holds ``test_mode`` and ``scan_en`` high and shifts at 100 MHz
+(10 ns) on ``clk``. Every flip-flop but the four asynchronously cleared stages
+of the reset synchronisers is on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by location, and their lengths
+differ by at most one flip-flop. The clock gates take their test enable from
+``scan_en``, so ``scan_en`` high also holds every gated clock open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - chain lengths
+     - 1,330 flip-flops (chains 0 to 14), 1,329 (chain 15)
+     - baseline build of 03646ae
+   * - shift through all chains in the four-state simulator
+     - pass, 64 bits on each chain
+     - run 009
+
+A chain inverts its data once for every flip-flop, because the kit's scan
+flip-flop has only an inverted output, and once for every inverter that
+timing repair placed on it. Each chain's order and polarity follow from the
+final netlist.
+
+Supply
+------
+
+The supply pins are the 45 M9 straps of each net, 1.6 um wide and running
+north to south over the height of the core. The straps of ``VSS`` are centred
+at x = 7.56 + 5.4 k um and those of ``VDD`` at x = 10.16 + 5.4 k um, for k = 0
+to 44 (baseline build of 03646ae). The top's grid connects to every strap.
+
+The specification allows a static drop of 2 % of the supply on each rail,
+which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
+every M9 pin held at the supply, so the rest is the budget for the top's grid
+from its supply to the worst of these pins.
+
+.. list-table:: Static drop at 75.71 mW, typical corner, workload run (run 009)
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block, measured
+     - left for the top's grid
+   * - ``VDD``
+     - 2 %, 14 mV
+     - 1.07 % (7.5 mV), at cache bank 2
+     - 0.93 % (6.5 mV)
+   * - ``VSS``
+     - 2 %, 14 mV
+     - 1.33 % (9.3 mV), at corner-turn file 0
+     - 0.67 % (4.7 mV)
+
+The block draws about 108 mA on each rail at that power, or 2.4 mA per pin
+on average. Both figures are derived from the power of run 009, not measured.
+
+Rates
+-----
+
+The rates are measured on the RTL by the testbench, whose memory model serves
+one 16-byte beat a cycle for reads and writes together with 64 cycles of read
+latency, and whose shader cluster returns positions 24 to 96 cycles after the
+request. The specification requires 0.5 triangles a cycle on the indexed-mesh
+workload with 16-bit indices.
+
+.. list-table:: Sustained rates (run 009)
+   :header-rows: 1
+
+   * - workload
+     - bench run
+     - triangles a cycle
+     - triangles a second at 1066.7 MHz
+   * - indexed mesh, 16-bit indices
+     - ``workload``
+     - 0.504
+     - 537.6 million
+   * - indexed mesh, 32-bit indices
+     - ``workload32``
+     - 0.393
+     - 419.2 million
+   * - a full-grid triangle in every batch of 64, 128 bins
+     - ``full_grid``
+     - 0.356
+     - 379.7 million
+
+The full-grid rate is limited by the memory channel. Such a batch needs 153
+beats, 24 of index reads, one mask and 128 bin words, so it can reach at most
+0.42 triangles a cycle (Mangalore-BIN specification, section Memory
+bandwidth).
+
+What limits the 32-bit rate is reasoned here from the index buffer and the
+memory traffic, not measured. The index buffer holds 24 beats, in flight or
+buffered, so at 64 cycles of read latency the reads cannot exceed 0.375 beats
+a cycle (design review, DR-9). A triangle
+with 32-bit indices reads 12 bytes, 0.75 of a beat, so the reads allow at most
+0.5 triangles a cycle. The memory channel is not the limit. The
+``workload32`` draw of 576 triangles takes 432 index beats and 274 write
+beats, 1.23 beats a triangle, which one beat a cycle would carry at 0.82
+triangles a cycle. The draw is short, and the rate counts from its first
+read to its last write, so its start and end take the rest: 1,466 cycles
+against 1,152 at the bound of the reads. With 16-bit indices the same bound
+is 1.0 triangles a cycle. A longer read latency L lowers both bounds, to
+64 / L triangles a cycle with 16-bit indices and 32 / L with 32-bit indices.
+
+Estimates and open items
+------------------------
+
+The SRAM macros have typical views only (0.7 V, 25 C). The following figures
+rest on them and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what it rests on
+   * - power, 75.71 mW (run 009)
+     - the macros' typical Liberty, plus 2.0 mW for each cache bank and
+       1.2 mW for each corner-turn file
+   * - static drop
+     - that power
+   * - timing at SS and FF, and the block's Liberty models
+     - the macros' typical arcs with 10 % derate, early and late, at every
+       corner
+
+The GDS holds the two SRAM macros as empty cells. Their layouts must be
+merged at the top.
+
+Current density in the supply grid is not judged. Sign-off keeps the current
+of every segment but sets no limit on it. The abstract LEF with its M9 supply
+pins has not yet been read into a top.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final layout. They are rebuilt from the committed files and are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the layout, with empty SRAM macros
+   * - abstract LEF
+     - outline, signal and supply pins, obstructions
+   * - Liberty, SS and FF
+     - timing models of the block in the functional mode
+   * - Verilog netlist
+     - plain, and with supply pins
+   * - SPEF
+     - slow corner with maximum RC, fast corner with minimum RC
+   * - SDC
+     - stand-alone constraints of each mode (``func``, ``shift``)

@@ -79,6 +79,7 @@ committed files.
 - `doc/interface.rst`: ports and registers
 - `doc/units.rst`: units and their interfaces
 - `doc/plan.rst`: size, outline, floorplan, clocks, scan and power grid
+- `doc/integration.rst`: outline, pins, clocks, resets, port budgets, supply and rates for the GPU top
 - `doc/cache_protocol.rst`: the protocol models and what they decided
 - `doc/design_review.rst`: the review's findings and what covers each
 - `tb/README.rst`, `tests/cases/README.rst`, `tools/README.rst`, `runs/README.rst`
