@@ -14,7 +14,7 @@ include tools/layout.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: all model-test cases-check bench early placed-check ci signoff clean
+.PHONY: all model-test cases-check bench early placed-check ci signoff release clean
 
 all: gds clock_report views
 
@@ -37,12 +37,17 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off of a layout rebuilt to GDS, then the project's own checks;
-# both run, and either failing fails the target
+# both run, and either failing fails the target (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# the release: the whole sign-off and the own checks, then the release bars on the same build
+release: signoff
+	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
 
 clean:
 	rm -rf $(BUILD)/*
