@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout/clock_[lindex $corners 0].spef
+  read_spef $layout/clock_[lindex $corners 0].spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

@@ -2,7 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] design_checks.tcl]
 
-read_db $layout/4_route.odb
+read_db $layout/5_eco.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 set_mode func

@@ -37,16 +37,12 @@ report_corner_slacks repaired_global_route
 # detailed route
 detailed_route -output_drc $layout/4_route_drc.rpt -verbose 1
 
-# hold again on extracted wires, since detours take up to 8 ps of the margin at the fast corner
-repair_routed_timing -hold_margin 12 -skip_design -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-
 # the router's own checker on the finished wires
 tee -variable messages -file /dev/null [list drt::check_drc -output_file $layout/4_route_check_drc.rpt]
 if {![regexp {check_drc: (\d+) violations} $messages -> markers]} {
   error "route: the DRC check printed no count"
 }
-set wiring_faults [check_wiring]
-puts "route: $markers DRC markers, $wiring_faults wiring faults"
+puts "route: $markers DRC markers"
 
 check_constraints $layout/4_route_check_setup.rpt [unread_inputs]
 check_supplies
@@ -54,8 +50,12 @@ check_supplies
 write_db $layout/4_route.odb
 write_def $layout/4_route.def
 
-# reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# reports on extracted wires, the file read for each scene on its own
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout/4_route.spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $layout/4_route.spef
+}
 report_design_area
 report_corner_slacks route
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $layout/4_route_paths.rpt
