@@ -14,7 +14,7 @@ export LAYOUT_NETLIST = $(abspath $(NETLIST))
 export LAYOUT_SDC = $(abspath $(SDC))
 export LAYOUT_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 
-.PHONY: floorplan global_place place place_check cts route final gds views clock_report layout-inputs
+.PHONY: floorplan global_place place place_check cts route eco final gds views clock_report layout-inputs
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and gets a new date only when one of them differs
@@ -26,12 +26,15 @@ $(LAYOUT)/$(1).stamp: $(2) layout-inputs
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# a fourth argument names the lines of the log that the stage prints as its summary
 define layout_stage
 $(call content_stamp,$(1),$(2))
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).stamp
 	$(PNR) flow/$(3).tcl > $(LAYOUT)/$(1).log 2>&1 || \
 	  { rm -f $$@; tail -30 $(LAYOUT)/$(1).log; exit 1; }
+	$(if $(4),grep -E '$(4)' $(LAYOUT)/$(1).log > $(LAYOUT)/$(1)_summary.log || \
+	  { rm -f $$@; echo "$(1): no summary in its log"; exit 1; }; cat $(LAYOUT)/$(1)_summary.log)
 endef
 
 $(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl flow/kit.tcl $(NETLIST),floorplan))
@@ -43,7 +46,8 @@ $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl flow/kit.tcl flo
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_2_scan_stitch.odb,place))
 $(eval $(call layout_stage,3_cts,flow/cts.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/2_place.odb,cts))
 $(eval $(call layout_stage,4_route,flow/route.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/3_cts.odb,route))
-$(eval $(call layout_stage,6_final,flow/finish.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/4_route.odb,finish))
+$(eval $(call layout_stage,5_eco,flow/eco.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/4_route.odb,eco,^eco:))
+$(eval $(call layout_stage,6_final,flow/finish.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/5_eco.odb,finish))
 
 # GDS from the final DEF and the kit's cell layouts; the SRAM macros have none and stay empty
 GDS_PYTHON ?= $(PYTHON_EXE)
@@ -107,6 +111,7 @@ global_place: $(LAYOUT)/2_1_global_place.odb
 place: $(LAYOUT)/2_place.odb $(LAYOUT)/place.png place_check
 cts: $(LAYOUT)/3_cts.odb
 route: $(LAYOUT)/4_route.odb
+eco: $(LAYOUT)/5_eco.odb
 final: $(LAYOUT)/6_final.odb $(LAYOUT)/route.png
 gds: $(LAYOUT)/6_final.gds
 views: $(LAYOUT)/mangalore_bin.lef $(LAYOUT)/mangalore_bin_ss.lib $(LAYOUT)/mangalore_bin_ff.lib
