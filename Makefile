@@ -11,6 +11,7 @@ PYTHON ?= python3
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/handoff.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
