@@ -110,6 +110,26 @@ um2.
      - 0
      - 16,773
      - ``009-review-fixes-and-grid.rst``
+   * - 010
+     - 54f2aaf
+     - GDS, slack and electrical checks
+     - +28.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 16,761
+     - ``010-eco-stage.rst``
+   * - 011
+     - 03646ae
+     - hand-off views in a small top
+     - +20.4 (final stage)
+     - 0
+     - +13.3 (final stage)
+     - 0
+     - 0
+     - 16,761
+     - ``011-views-in-a-top.rst``
 
 ``signoff.csv`` holds the main figures of run 009 and was written by the
 sign-off command's ``--record`` option, against which later whole runs are
