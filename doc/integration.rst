@@ -275,7 +275,16 @@ Supply
 The supply pins are the 45 M9 straps of each net, 1.6 um wide and running
 north to south over the height of the core. The straps of ``VSS`` are centred
 at x = 7.56 + 5.4 k um and those of ``VDD`` at x = 10.16 + 5.4 k um, for k = 0
-to 44 (baseline build of 03646ae). The top's grid connects to every strap.
+to 44 (baseline build of 03646ae). The top's grid must connect to every
+strap, 90 in all.
+
+The abstract obstructs M9 over the whole die, the pins included, and there are
+no supply pins on M8. A top mesh of 1.6 um straps at 5.4 um on M8 and M9 built
+by pdngen, lined up with the block's straps, reached none of them (run 011),
+because pdngen joins a macro's pins only from a layer above. The top must
+therefore draw M9 shapes of its own that continue the block's straps, until
+the block offers its supply where a generated grid can reach it. This is
+open.
 
 The specification allows a static drop of 2 % of the supply on each rail,
 which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
@@ -373,8 +382,13 @@ The GDS holds the two SRAM macros as empty cells. Their layouts must be
 merged at the top.
 
 Current density in the supply grid is not judged. Sign-off keeps the current
-of every segment but sets no limit on it. The abstract LEF with its M9 supply
-pins has not yet been read into a top.
+of every segment but sets no limit on it.
+
+The Liberty models carry the block's 5 % derates in their setup and hold arcs
+only. Their clock-to-output arcs are nominal, so a top that does not derate
+the block's cells reads clock to output 12.8 to 31.9 ps early at SS and 6.5 to
+17.4 ps early at FF (run 011). The top must apply its own 5 % cell derates to
+the block's arcs.
 
 Hand-off files
 --------------
@@ -397,6 +411,14 @@ committed.
    * - Verilog netlist
      - plain, and with supply pins
    * - SPEF
-     - slow corner with maximum RC, fast corner with minimum RC
+     - one extraction, which serves the slow corner with maximum RC and the
+       fast corner with minimum RC, because the kit's extraction rules hold a
+       single model, as in sign-off
    * - SDC
-     - stand-alone constraints of each mode (``func``, ``shift``)
+     - stand-alone constraints of each mode (``func``, ``shift``) at each
+       corner (SS, FF), with the port delays as numbers against the clocks,
+       timed back against the block's own timing to within 1 ps
+
+The files are ``mangalore_bin.gds``, ``.lef``, ``_ss.lib``, ``_ff.lib``,
+``.v``, ``_pg.v``, ``.spef`` and ``mangalore_bin_MODE_CORNER.sdc``, with a
+``README.txt`` that describes them.
