@@ -48,6 +48,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl
 # the checker refuses paths through links and inputs beside its job, so it runs in the real folder
 # with every input one level below
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_OUT ?= $(BUILD)/equivalence
 EQUIV_PORTS_REMOVED = scan_out
 
@@ -61,7 +62,7 @@ equivalence: $(EQUIV_NETLIST)
 	$(SYNTH) ref --top $(TOP) $(addprefix -G,$(SYNTH_PARAMETERS)) \
 		$(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_LIBS)) \
 		$(addprefix --remove-port ,$(EQUIV_PORTS_REMOVED)) \
-		--findings $(EQUIV_OUT)/in/reference.found -o $(EQUIV_OUT)/in/reference.v $(RTL_FILES)
+		--findings $(EQUIV_OUT)/in/reference.found -o $(EQUIV_OUT)/in/reference.v $(EQUIV_RTL)
 	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_OUT)/in/netlist.v $(EQUIV_PORTS_REMOVED)
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
 	for lib in $(EQUIV_LIBS) $(MACRO_LIBS); do \
@@ -77,3 +78,22 @@ equivalence: $(EQUIV_NETLIST)
 .PHONY: equivalence-placed
 equivalence-placed: $(BUILD)/layout/2_place.v
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/layout/2_place.v EQUIV_OUT=$(BUILD)/equivalence_placed
+
+# the netlist against the RTL of another commit, read back from git into the build folder
+# c91409e is the last change of the RTL before the slot states and live bits were packed
+FROZEN_COMMIT ?= c91409e
+FROZEN_DIR = $(BUILD)/frozen/$(FROZEN_COMMIT)
+FROZEN_OUT ?= $(BUILD)/equivalence_frozen
+
+.PHONY: equivalence-frozen
+equivalence-frozen: $(EQUIV_NETLIST)
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git show $(FROZEN_COMMIT):design.json > $(FROZEN_DIR)/design.json
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FROZEN_DIR)/design.json) \
+		&& test -n "$$files" || exit 1; \
+	for file in $$files; do \
+		mkdir -p $(FROZEN_DIR)/$$(dirname $$file); \
+		git show $(FROZEN_COMMIT):$$file > $(FROZEN_DIR)/$$file || exit 1; \
+	done; \
+	$(MAKE) equivalence EQUIV_RTL="$$(printf '$(FROZEN_DIR)/%s ' $$files)" EQUIV_OUT=$(FROZEN_OUT)
