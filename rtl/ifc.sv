@@ -130,7 +130,9 @@ module ifc (
   );
 
   // slot states
-  logic [1:0] slot_state [1024];
+  // Packed on purpose. A reader can take an unpacked array that is written in a loop over all
+  // its entries for a memory with a write port per entry, which grows with the square of the slots.
+  logic [1023:0][1:0] slot_state;
 
   assign return_state = slot_state[return_slot];
 
@@ -182,7 +184,8 @@ module ifc (
   logic [1:0]  queue_kind [QUEUE_DEPTH][3];
   logic [9:0]  queue_number [QUEUE_DEPTH][3];
   logic        queue_end [QUEUE_DEPTH];
-  logic        queue_live [QUEUE_DEPTH];
+  // packed like the slot states
+  logic [QUEUE_DEPTH-1:0] queue_live;
   logic [5:0]  queue_head;
   logic [5:0]  queue_tail;
   logic [6:0]  queue_count;
