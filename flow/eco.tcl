@@ -52,17 +52,25 @@ proc take_snapshot {} {
 lassign [time_extracted before] setup_before hold_before setup_slow_before hold_fast_before
 lassign [take_snapshot] cells_before pins_before
 
-# Detours of the detailed route take part of the hold margin at the fast corner, so hold and
-# setup are repaired again on extracted wires, with the margins of the earlier stages. Repair
-# runs only where a margin is missed, because hold repair also pads endpoints that meet it
-# (1,555 buffers on the baseline of run 010, with no gain at the worst endpoint).
-set hold_margin 12
+# Detours of the detailed route take part of the hold margin at the fast corner, so slews,
+# setup and hold are repaired again on extracted wires. Sign-off read hold 0.6 ps below this
+# stage and setup 8 ps above it (run 012), so hold keeps 2 ps more than the earlier stages and
+# setup 25 ps. Repair runs only where a margin is missed, because hold repair also pads
+# endpoints that meet it (1,555 buffers on the baseline of run 010, with no gain).
+set hold_margin 14
+set setup_margin 25
 global_route -start_incremental
+repair_design
+
+# setup repair can remove the only buffer behind an input port, and the block's integration
+# expects one at every pin; ports that still have theirs are left alone
+buffer_ports -inputs
+
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 if {$hold_before < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
-}
-if {$setup_before < 0} {
-  repair_timing -setup
 }
 
 # Cells that repair left alone are locked while the new and resized ones are legalised.
@@ -179,7 +187,7 @@ write_def $layout/5_eco.def
 lassign [time_extracted after] setup_after hold_after setup_slow_after hold_fast_after
 puts [format "eco: setup at slow %+.1f ps before, %+.1f ps after" $setup_slow_before $setup_slow_after]
 puts [format "eco: hold at fast %+.1f ps before, %+.1f ps after" $hold_fast_before $hold_fast_after]
-if {$setup_after < 0 || $hold_after < $hold_margin} {
+if {$setup_after < $setup_margin || $hold_after < $hold_margin} {
   puts [format "eco: margins still missed, worst setup %+.1f ps, worst hold %+.1f ps" $setup_after $hold_after]
 }
 

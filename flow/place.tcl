@@ -22,6 +22,9 @@ set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_SL DHL*_SL DLL*_SL}
 set_opt_config -keep_reset_gates 1
 repair_timing -setup -setup_margin 20
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# repair removes buffers, among them the only one behind a few inputs, which get a new one
+buffer_ports -inputs
 detailed_placement
 check_placement -verbose
 
