@@ -50,7 +50,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_OUT ?= $(BUILD)/equivalence
-EQUIV_PORTS_REMOVED = scan_out
+EQUIV_PORTS_REMOVED ?= scan_out
+EQUIV_JOB ?= tools/equivalence.yaml
 
 # placement repair may use SLVT cells, so the check reads every flavour
 EQUIV_VT = RVT LVT SLVT
@@ -69,7 +70,7 @@ equivalence: $(EQUIV_NETLIST)
 		name=$$(basename $$lib .gz); \
 		case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_OUT)/in/lib/$$name ;; *) cp $$lib $(EQUIV_OUT)/in/lib/$$name ;; esac; \
 	done
-	cp tools/equivalence.yaml $(EQUIV_OUT)/job.yaml
+	sed "s/'UNIT'/'$(TOP)'/" $(EQUIV_JOB) > $(EQUIV_OUT)/job.yaml
 	echo "liberty_files: [$$(cd $(EQUIV_OUT) && ls in/lib/*.lib | paste -sd, | sed 's/,/, /g')]" >> $(EQUIV_OUT)/job.yaml
 	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV) --config job.yaml 2>&1 | tee equivalence.log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -97,3 +98,26 @@ equivalence-frozen: $(EQUIV_NETLIST)
 		git show $(FROZEN_COMMIT):$$file > $(FROZEN_DIR)/$$file || exit 1; \
 	done; \
 	$(MAKE) equivalence EQUIV_RTL="$$(printf '$(FROZEN_DIR)/%s ' $$files)" EQUIV_OUT=$(FROZEN_OUT)
+
+# a changed copy of the RTL proved equal to the RTL at the ports, from reset
+# MUTANT is a folder of changed files, each taking the place of the RTL file of its name. The copy is
+# synthesized on its own and its netlist goes through the equivalence job. MUTANT_TOP names a unit
+# to compare alone, with its own clock and reset (tools/unit_equivalence.yaml).
+MUTANT ?=
+MUTANT_TOP ?= $(TOP)
+MUTANT_OUT ?= $(BUILD)/mutants/$(notdir $(MUTANT))/$(MUTANT_TOP)
+MUTANT_RTL = $(foreach file,$(RTL_FILES),$(firstword $(wildcard $(MUTANT)/$(notdir $(file))) $(file)))
+
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	@test -n "$(MUTANT)" && test -n "$(wildcard $(MUTANT)/*.sv)" || { echo "mutant-equivalence: FAIL, MUTANT names no folder of changed sources"; exit 1; }
+ifeq ($(MUTANT_TOP),$(TOP))
+	$(MAKE) synth SYNTH_OUT=$(MUTANT_OUT)/synth RTL_FILES="$(MUTANT_RTL)"
+	$(MAKE) -o $(MUTANT_OUT)/synth/$(TOP).v equivalence SYNTH_OUT=$(MUTANT_OUT)/synth EQUIV_OUT=$(MUTANT_OUT)/equivalence
+else
+	mkdir -p $(MUTANT_OUT)
+	echo "create_clock -name clk -period 0.9375 [get_ports clk]" > $(MUTANT_OUT)/unit.sdc
+	$(MAKE) synth TOP=$(MUTANT_TOP) SYNTH_OUT=$(MUTANT_OUT)/synth SYNTH_SDC=$(MUTANT_OUT)/unit.sdc RTL_FILES="$(MUTANT_RTL)"
+	$(MAKE) -o $(MUTANT_OUT)/synth/$(MUTANT_TOP).v equivalence TOP=$(MUTANT_TOP) SYNTH_OUT=$(MUTANT_OUT)/synth \
+		EQUIV_OUT=$(MUTANT_OUT)/equivalence EQUIV_PORTS_REMOVED= EQUIV_JOB=tools/unit_equivalence.yaml
+endif
