@@ -51,6 +51,7 @@
       "tb/axi_memory.sv",
       "tb/shader_cluster.sv",
       "tb/port_checker.sv",
+      "tb/rate_counters.sv",
       "tb/mangalore_bin_tb.sv"
     ],
     "inc": [],
@@ -60,10 +61,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=workload32",
+      "+test=rates",
       "+test=backpressure +seed=2",
       "+test=cases",
-      "+test=full_grid",
+      "+test=peak",
       "+test=review",
       "+test=frame_end",
       "+test=core_reset +seed=3",

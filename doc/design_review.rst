@@ -94,14 +94,15 @@ synchronisers.
      - medium
      - The testbench's memory model serves one beat a cycle for reads and
        writes together, and the specification states the per-batch limits.
-     - run ``workload`` under that memory model; run ``full_grid`` reports
-       its rate
+     - run ``workload`` under that memory model; run ``rates`` reports the
+       rate of case ``full_grid``
    * - DR-9
      - A 16-beat index buffer covers only 0.25 beats a cycle at 64 cycles of
        read latency, so 0.33 triangles a cycle with 32-bit indices.
      - medium
      - A 24-beat index buffer.
-     - runs ``workload`` and ``workload32``, which report their rates
+     - runs ``workload`` and ``rates`` (case ``workload32``), which report
+       their rates
    * - DR-10
      - The standard-cell area was too small for the planned counts, so the
        first outline would start at 49 to 52% and its east region was 62%

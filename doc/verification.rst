@@ -40,6 +40,10 @@ Own checks
      - the RTL with ``tests/latency/latency_monitor.sv`` bound into ``cturn``
      - every bench run passes, at least one triangle reaches the latency
        assertion and none exceeds its bound
+   * - ``peak``
+     - the RTL with ``tests/peak/peak_monitor.sv`` bound into ``cturn``
+     - the bench's ``peak`` run passes and places its burst at one triangle
+       a cycle or faster (``PEAK_LIMIT``, 1.0)
    * - ``clock``
      - the final database
      - insertion delay and skew of ``clk`` are within the specification's
@@ -112,6 +116,20 @@ so the check binds a monitor to ``cturn`` that counts, in every bench run, the
 triangles that reach the assertion with their fast mark and the worst
 latency among them. It fails when no triangle is counted.
 
+Peak rate
+~~~~~~~~~
+
+The peak rate is one triangle a cycle, counted where the triangles are placed
+into the column. The bench may not look inside the block, so its ``peak`` run
+measures the burst at the ports, from mask beat to mask beat, and the check
+binds ``tests/peak/peak_monitor.sv`` to ``cturn`` and counts the columns
+written over the same burst. The burst is the part of the ``peak`` case that
+``burst_first`` and ``burst_triangles`` in its ``info.txt`` name, after the
+first pass has loaded the cache. The monitor prints
+``FIGURE peak_triangles_per_cycle``, the burst's triangles over the cycles
+from its first to its last column write, and ``scripts/bench_runs.py`` fails
+the check when that line is missing or below ``PEAK_LIMIT``.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -156,6 +174,11 @@ Each check was run once on a bad input and failed.
    * - ``latency``
      - the committed RTL
      - fails: no triangle reaches the assertion (see Results)
+   * - ``peak``
+     - a copy of the ``peak`` case with ``burst_first`` at 832, so that the
+       burst would end past the case's 864 triangles
+     - ``PEAK burst of 448 triangles from triangle 832 not placed, 864
+       placed``, no figure, run failed
    * - reset stages
      - the global placement database of run 008, from the RTL before the change for
        DR-14
@@ -194,6 +217,10 @@ cells).
    * - ``clock``
      - pass: 260.9 to 275.6 ps with 14.7 ps of skew at the slow corner, 164.0
        to 178.6 ps with 14.6 ps at the fast corner
+   * - ``peak``
+     - fails: 448 triangles placed in 476 cycles, 0.941 a cycle, on the RTL
+       of HEAD of main at 03646ae (run 010); it passes with
+       ``PEAK_LIMIT=0.94``
 
 The ``latency`` run spaces the index beats 320 cycles apart, so that later
 triangles of its draw find their vertices valid and the pipeline empty. The

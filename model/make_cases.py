@@ -51,6 +51,7 @@ class Case:
         self.next_vertex = 0
         self.probes = {}
         self.viewport = (8192, 4096, 8192, 4096)
+        self.info = []
 
     # commands
 
@@ -204,7 +205,7 @@ class Case:
             f"vertices {len(totals.vertex_numbers)}",
             f"culled {sum(1 for r in model.records if r.result.kind == 'culled')}",
             f"full {sum(1 for r in model.records if r.result.kind == 'full')}",
-        ]
+        ] + [f"{key} {value}" for key, value in self.info]
         casefiles.write_file(directory / casefiles.INFO, info)
         return model
 
@@ -1300,6 +1301,71 @@ def reallocation(case):
     case.end_frame()
 
 
+def peak(case):
+    # A mesh that fits the cache without two vertices in one slot, drawn three times in
+    # one draw. The first pass brings the positions in, and the burst lies in the later
+    # passes, where every triangle hits. A row pitch of 3 modulo 4 puts the three lookups
+    # of a row's first triangle in three banks.
+    case.frame()
+    columns, rows = 18, 8
+    pitch = columns + 1
+    for j in range(rows + 1):
+        for i in range(pitch):
+            case.pixel(j * pitch + i, 100 + 16 * i + case.random.uniform(-3, 3),
+                       100 + 16 * j + case.random.uniform(-3, 3), case.random.uniform(1.0, 2.0))
+    mesh = strip_indices(columns, rows)
+    case.draw(mesh * 3)
+    case.end_frame()
+    case.info += [("burst_first", 384), ("burst_triangles", 448)]
+
+
+def relock(case):
+    # Triangle H hits slot y in the very cycle in which the release of y, left by the
+    # gather of triangle A, is checked, and J then wants y for another tag while H waits
+    # in the queue. B and C hold the other three overflow entries, so that L waits for
+    # the entry that A's gather frees and lets the lookup go on one cycle after it. The
+    # cycles from A's gather to H's lookup are then fixed, whenever A's positions return.
+    # Every group is a draw of its own and starts with an empty pipeline. Only y, H and J
+    # use banks 1 to 3, so that no gather or return meets H's reads.
+    case.frame()
+    group = 0
+    for bank in (1, 2, 3):
+        others = [b for b in (1, 2, 3) if b != bank]
+        for corner in range(3):
+            row = 8 * group
+            tag = 4 * group + 1
+
+            def number(offset, slot_bank):
+                return tag << 10 | 4 * (row + offset) + slot_bank
+
+            s, y = number(0, 0), number(1, bank)
+            z, w, q = number(2, 0), number(3, 0), number(4, 0)
+            u, r = number(5, 0), number(6, 0)
+            n, m = number(7, others[0]), number(7, others[1])
+            p, k = number(6, others[0]), number(6, others[1])
+            other = y + (2 << 10)
+
+            cx, cy = 60 + 110 * (group % 9), 70 + 40 * (group % 3)
+            for index, vertex in enumerate([s, y + (1 << 10), z, z + (1 << 10), z + (2 << 10),
+                                            w, w + (1 << 10), q, u, u + (1 << 10), r]):
+                case.pixel(vertex, cx + 30 * math.cos(index), 380 + 30 * math.sin(index), 1.5)
+            case.pixel(y, cx, cy, 1.2)
+            case.pixel(other, 1000 - cx, 480 - cy, 2.0)
+            place_triangle(case, [y, n, m], cx, cy, 12, 1.3)
+            place_triangle(case, [other, p, k], 1000 - cx, 480 - cy, 12, 1.7)
+
+            held = [y, n, m]
+            wanted = [other, p, k]
+            held = held[3 - corner:] + held[:3 - corner]
+            wanted = wanted[corner:] + wanted[:corner]
+            indices = [s, y, y + (1 << 10), z, z + (1 << 10), z + (2 << 10),
+                       w, w + (1 << 10), q, u, u + (1 << 10), r]
+            indices += front_facing(case, held) + front_facing(case, wanted)
+            case.draw(indices)
+            group += 1
+    case.end_frame()
+
+
 CASES_BY_NAME = {
     "workload16": (workload16, 16,
                    "strip-ordered perspective mesh, 16-bit indices, two frames"),
@@ -1326,6 +1392,8 @@ CASES_BY_NAME = {
                  "vertices out of the snap range and behind the eye on every cache path"),
     "reallocation": (reallocation, 118,
                      "a slot looked up one to three cycles after its reallocation"),
+    "relock": (relock, 120, "a slot hit in the cycle in which its release is checked"),
+    "peak": (peak, 119, "a cache-resident mesh of single-window triangles, drawn three times"),
 }
 
 

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--netlist", help="a netlist in place of the RTL")
     parser.add_argument("--cells", help="folder of the kit's combinational cell models, for a netlist")
     parser.add_argument("--latency", action="store_true", help="judge the latency monitor's counts too")
+    parser.add_argument("--figure", help="a FIGURE that every run must print")
+    parser.add_argument("--at-least", type=float, help="the least value of --figure")
     args = parser.parse_args()
 
     if args.netlist and not (Path(args.netlist).is_file() and args.cells):
@@ -96,6 +98,15 @@ def main():
                 detail = f", {checked} of {triangles} triangles checked, {late} late, worst {worst}"
                 if late:
                     fault = fault or f"{late} triangles over the bound"
+
+        if args.figure:
+            value = re.search(rf"^FIGURE {re.escape(args.figure)} (\S+)$", log, re.M)
+            if value is None:
+                fault = fault or f"no FIGURE {args.figure} line"
+            else:
+                detail += f", {args.figure} {value.group(1)}"
+                if args.at_least is not None and float(value.group(1)) < args.at_least:
+                    fault = fault or f"below the least value {args.at_least}"
 
         if fault:
             failures += 1

@@ -10,9 +10,12 @@ CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/chains.txt
 CHECKS_CLOCK_DB ?= $(CHECKS_LAYOUT)/6_final.odb
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_COPIES = $(CHECKS_OUT)/cells
-OWN_CHECKS = scan-shift four-state targets latency clock
+OWN_CHECKS = scan-shift four-state targets latency peak clock
 
-.PHONY: own-checks scan-shift four-state targets latency clock netlist-cells cells
+# the requirement's peak rate
+PEAK_LIMIT ?= 1.0
+
+.PHONY: own-checks scan-shift four-state targets latency peak clock netlist-cells cells
 
 # every check runs, so that one failure hides no other
 own-checks:
@@ -68,6 +71,11 @@ four-state: netlist-cells
 latency:
 	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/latency --latency \
 	  --extra tests/latency/latency_monitor.sv
+
+# triangles placed at the corner turn over the peak case's burst
+peak:
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/peak --run "+test=peak" \
+	  --extra tests/peak/peak_monitor.sv --figure peak_triangles_per_cycle --at-least $(PEAK_LIMIT)
 
 targets:
 	@for file in $(CHECKS_FLOORPLAN_DB) $(CHECKS_DB); do \

@@ -6,6 +6,7 @@ module axi_memory
   input  int unsigned  backpressure,
   input  int unsigned  response_delay,
   input  int unsigned  read_spacing,
+  input  int unsigned  read_latency,
   input  logic         arvalid,
   output logic         arready,
   input  logic [39:0]  araddr,
@@ -34,7 +35,6 @@ module axi_memory
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam int READ_LATENCY = 64;
   localparam int READ_BEATS_MAX = 24;
 
   typedef struct {
@@ -87,7 +87,7 @@ module axi_memory
     if (first_read_cycle < 0)
       first_read_cycle = cycle;
     reads_seen++;
-    reads.push_back('{beat: araddr[39:4], due: cycle + READ_LATENCY});
+    reads.push_back('{beat: araddr[39:4], due: cycle + longint'(read_latency)});
     if (reads.size() > READ_BEATS_MAX)
       error($sformatf("%0d index beats in flight", reads.size()));
   endfunction
@@ -186,6 +186,8 @@ module axi_memory
         if (wlast !== 1'b1)
           error($sformatf("write beat %0d has WLAST low", writes_seen + write_data.size()));
         write_data.push_back('{data: wdata, strobe: wstrb});
+        if (wstrb === 16'hFFFF)
+          mask_cycles.push_back(cycle);
         last_beat_read = 0;
         last_write_cycle = cycle;
         last_traffic_cycle = cycle;

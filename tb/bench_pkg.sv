@@ -32,6 +32,11 @@ package bench_pkg;
   bit              vertex_in_draw [bit [63:0]];
   int              draw_total = 0;
   longint          case_triangles = -1;
+  longint          vertex_first_triangle [bit [31:0]];
+  longint          batch_last_triangle [$];
+  bit              batch_closes_frame [$];
+  int              draw_first_beat [$];
+  int              draw_end_beat [$];
 
   // traffic seen since the case was loaded
   write_beat_t actual_writes [$];
@@ -39,6 +44,7 @@ package bench_pkg;
   int          writes_seen = 0;
   longint      first_read_cycle = -1;
   longint      last_write_cycle = -1;
+  longint      mask_cycles [$];
 
   // faults to put into one response of the case
   int read_fault_beat = -1;
@@ -133,6 +139,7 @@ package bench_pkg;
     writes_seen = 0;
     first_read_cycle = -1;
     last_write_cycle = -1;
+    mask_cycles.delete();
     read_beats_sent = 0;
     responses_sent = 0;
   endfunction
@@ -145,6 +152,11 @@ package bench_pkg;
     expected_registers.delete();
     expected_reads.delete();
     vertex_in_draw.delete();
+    vertex_first_triangle.delete();
+    batch_last_triangle.delete();
+    batch_closes_frame.delete();
+    draw_first_beat.delete();
+    draw_end_beat.delete();
     draw_total = 0;
     case_triangles = -1;
     clear_traffic();

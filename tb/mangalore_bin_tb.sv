@@ -12,6 +12,7 @@ module mangalore_bin_tb;
   localparam int     CFG_RESET_EDGES = 4;
   localparam int     REGISTER_TIMEOUT_EDGES = 4000;
   localparam int     ERROR_LIMIT = 20;
+  localparam real    PEAK_BAR = 0.93;
 
   localparam bit [31:0] ID_VALUE = 32'h4D42_0001;
   localparam bit [11:0] ID = 12'h000;
@@ -91,6 +92,7 @@ module mangalore_bin_tb;
   int unsigned latency_max = 96;
   int unsigned response_delay = 2;
   int unsigned read_spacing = 0;
+  int unsigned read_latency = 64;
   int unsigned draw_gap_percent = 0;
 
   mangalore_bin dut (
@@ -150,6 +152,7 @@ module mangalore_bin_tb;
     .backpressure   (memory_backpressure),
     .response_delay (response_delay),
     .read_spacing   (read_spacing),
+    .read_latency   (read_latency),
     .arvalid        (m_axi_arvalid),
     .arready        (m_axi_arready),
     .araddr         (m_axi_araddr),
@@ -222,6 +225,25 @@ module mangalore_bin_tb;
     .reg_rdata  (reg_rdata)
   );
 
+  rate_counters counters (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .arvalid    (m_axi_arvalid),
+    .arready    (m_axi_arready),
+    .rvalid     (m_axi_rvalid),
+    .rready     (m_axi_rready),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .wstrb      (m_axi_wstrb),
+    .vreq_valid (vreq_valid),
+    .vreq_ready (vreq_ready),
+    .vreq_index (vreq_index),
+    .vreq_tag   (vreq_tag),
+    .pret_valid (pret_valid),
+    .pret_ready (pret_ready),
+    .pret_tag   (pret_tag)
+  );
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -260,6 +282,8 @@ module mangalore_bin_tb;
   longint      run_start_cycle = 0;
   longint      info_index_beats = -1;
   longint      info_write_beats = -1;
+  longint      info_burst_first = -1;
+  longint      info_burst_triangles = -1;
 
   // a frame is in flight while it has positions outstanding or has made no request yet
   bit          flight_check = 0;
@@ -680,6 +704,8 @@ module mangalore_bin_tb;
     longint value;
     info_index_beats = -1;
     info_write_beats = -1;
+    info_burst_first = -1;
+    info_burst_triangles = -1;
     file = open_case_file(name, "info.txt");
     if (file == 0)
       return;
@@ -696,6 +722,10 @@ module mangalore_bin_tb;
         info_index_beats = value;
       if (key == "mask_beats" || key == "bin_beats")
         info_write_beats = (info_write_beats < 0 ? 0 : info_write_beats) + value;
+      if (key == "burst_first")
+        info_burst_first = value;
+      if (key == "burst_triangles")
+        info_burst_triangles = value;
     end
     $fclose(file);
     if (case_triangles < 0)
@@ -723,12 +753,25 @@ module mangalore_bin_tb;
     longint     count;
     bit [35:0]  last_beat;
     bit         first;
+    longint     triangle_base;
+    longint     frame_base;
 
+    triangle_base = 0;
+    frame_base = 0;
     foreach (stimulus[i]) begin
       if (stimulus[i].kind != COMMAND_DESCRIPTOR)
         continue;
       reads_before.push_back(expected_reads.size());
       descriptor = stimulus[i].data;
+
+      // batches of the frame that this END_FRAME closes
+      if (descriptor[1:0] == 2'd1) begin
+        for (longint t = frame_base; t < triangle_base; t += 64) begin
+          batch_last_triangle.push_back(t + 64 < triangle_base ? t + 63 : triangle_base - 1);
+          batch_closes_frame.push_back(t + 64 >= triangle_base);
+        end
+        frame_base = triangle_base;
+      end
       if (descriptor[1:0] != 2'd0 || descriptor[31:8] == 0)
         continue;
       index32 = descriptor[2];
@@ -737,6 +780,7 @@ module mangalore_bin_tb;
       base_vertex = descriptor[103:72];
       count = 3 * longint'(triangles);
       first = 1;
+      draw_first_beat.push_back(expected_reads.size());
       for (longint k = 0; k < count; k++) begin
         address = start + 40'(k * (index32 ? 4 : 2));
         if (first || address[39:4] != last_beat) begin
@@ -751,7 +795,11 @@ module mangalore_bin_tb;
         end
         index = index32 ? beat_data[address[3:0] * 8 +: 32] : 32'(beat_data[address[3:0] * 8 +: 16]);
         vertex_in_draw[{32'(draw_total), index + base_vertex}] = 1;
+        if (!vertex_first_triangle.exists(index + base_vertex))
+          vertex_first_triangle[index + base_vertex] = triangle_base + k / 3;
       end
+      draw_end_beat.push_back(expected_reads.size());
+      triangle_base += longint'(triangles);
       draw_total++;
     end
   endfunction
@@ -896,6 +944,7 @@ module mangalore_bin_tb;
   task automatic run_workload(string name, string figure, bit required);
     real rate;
     run_case(name);
+    counters.report();
     rate = triangle_rate();
     $display("FIGURE %s %0.3f", figure, rate);
     if (required && rate < 0.5)
@@ -921,7 +970,7 @@ module mangalore_bin_tb;
   endtask
 
   task automatic run_review();
-    string names [$] = '{"dr1", "dr2", "dr3", "dr4", "tags", "evictions", "near_eye", "reallocation"};
+    string names [$] = '{"dr1", "dr2", "dr3", "dr4", "tags", "evictions", "near_eye", "reallocation", "relock"};
     for (int number = 1; case_exists($sformatf("cex_%0d", number)); number++)
       names.push_back($sformatf("cex_%0d", number));
     foreach (names[i])
@@ -995,6 +1044,33 @@ module mangalore_bin_tb;
       error($sformatf("TRIANGLE_COUNT reads %0d after an empty frame, expected 0", value));
     if (actual_writes.size() != expected_writes.size())
       error($sformatf("%0d write beats after an empty frame, expected %0d", actual_writes.size(), expected_writes.size()));
+  endtask
+
+  // The index reads need 0.375 beats a cycle at one triangle a cycle, and the block keeps
+  // 24 beats in flight, so a read latency of 64 cycles would hold it to about 0.35. The
+  // burst is timed by the mask beats that close its batches, one batch before it and its
+  // own last one.
+  task automatic run_peak();
+    int  opening;
+    int  closing;
+    real rate;
+    read_latency = 32;
+    run_case("peak");
+    read_latency = 64;
+    opening = int'(info_burst_first / 64) - 1;
+    closing = int'((info_burst_first + info_burst_triangles) / 64) - 1;
+    if (info_burst_first < 64 || info_burst_first % 64 != 0 || info_burst_triangles % 64 != 0
+        || closing >= mask_cycles.size()) begin
+      error($sformatf("peak: burst of %0d triangles from triangle %0d does not fit the %0d batches written",
+                      info_burst_triangles, info_burst_first, mask_cycles.size()));
+      return;
+    end
+    rate = real'(info_burst_triangles) / real'(mask_cycles[closing] - mask_cycles[opening]);
+    $display("peak: mask beats of batches %0d and %0d at cycles %0d and %0d", opening, closing,
+             mask_cycles[opening], mask_cycles[closing]);
+    $display("FIGURE peak_port_triangles_per_cycle %0.3f", rate);
+    if (rate < PEAK_BAR)
+      error($sformatf("peak: %0.3f triangles a cycle at the ports, below %0.2f", rate, PEAK_BAR));
   endtask
 
   // index beats far apart, so that each beat's triangles find the pipeline empty and
@@ -1281,6 +1357,9 @@ module mangalore_bin_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_root));
+    void'($value$plusargs("latency_min=%d", latency_min));
+    void'($value$plusargs("latency_max=%d", latency_max));
+    void'($value$plusargs("read_latency=%d", read_latency));
     seed = bench_seed();
     random = new(seed, 64'h636f_6d6d_616e_64);
     register_random = new(seed, 64'h7265_6769_7374_6572);
@@ -1312,6 +1391,10 @@ module mangalore_bin_tb;
         run_case("overflow");
       end
       "full_grid":    run_workload("full_grid", "full_grid_triangles_per_cycle", 0);
+      "rates": begin
+        run_workload("workload32", "triangles_per_cycle_32", 0);
+        run_workload("full_grid", "full_grid_triangles_per_cycle", 0);
+      end
       "review":       run_review();
       "frame_end":    run_frame_end();
       "core_reset":   run_core_reset();
@@ -1319,6 +1402,7 @@ module mangalore_bin_tb;
       "registers":    run_registers();
       "errors":       run_errors();
       "latency":      run_latency();
+      "peak":         run_peak();
       default:        finish_fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
