@@ -1,9 +1,6 @@
 include = "signoff/mangalore_bin.limits.toml"
 design = "design.json"
 
-# the rtl check's reader of this RTL ran past its 15-minute time-out
-patience = 3
-
 # the layout judged; an earlier stage's DEF serves while the flow is being built
 [vars]
 layout = "build/layout/6_final"

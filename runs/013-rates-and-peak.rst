@@ -1,7 +1,7 @@
-Run 010: peak rate and the workload's seed spread
+Run 013: peak rate and the workload's seed spread
 =================================================
 
-This run measured the triangle rate of the RTL of HEAD of main at 03646ae
+This run measured the triangle rate of the RTL of commit 03646ae
 with the testbench, cases and checks that came with this record. The RTL was
 not changed. The bench ran in Verilator 5.046 and in the four-state
 simulator, which gave the same figures at every seed that both ran.
