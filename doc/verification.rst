@@ -219,7 +219,7 @@ cells).
        to 178.6 ps with 14.6 ps at the fast corner
    * - ``peak``
      - fails: 448 triangles placed in 476 cycles, 0.941 a cycle, on the RTL
-       of HEAD of main at 03646ae (run 010); it passes with
+       of commit 03646ae (run 013); it passes with
        ``PEAK_LIMIT=0.94``
 
 The ``latency`` run spaces the index beats 320 cycles apart, so that later

@@ -28,8 +28,8 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 | core clock | 937.5 ps | 937.5 ps in every run | all |
 | setup at SS, 0.63 V, 100 C, with OCV | no violation | +28.5 ps worst on extracted wires (sign-off) | a269fbe, run 009 |
 | hold at SS and FF | no violation | +12.7 ps worst at FF (sign-off) | a269fbe, run 009 |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.504 (32-bit indices 0.393, a full-grid triangle in every batch 0.356); 0.4996 to 0.5071 over seeds 1 to 8, below 0.5 at seed 7 | a269fbe, run 009 (bench runs `workload`, `workload32`, `full_grid`); HEAD of main at 03646ae, run 010 (seeds) |
-| peak rate | one triangle a cycle | 0.941: 4 cycles lost in every batch of 64 at the corner turn and the gather | HEAD of main at 03646ae, run 010 (bench run `peak`, `make peak`) |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.504 (32-bit indices 0.393, a full-grid triangle in every batch 0.356); 0.4996 to 0.5071 over seeds 1 to 8, below 0.5 at seed 7 | a269fbe, run 009 (bench runs `workload`, `workload32`, `full_grid`); 03646ae, run 013 (seeds) |
+| peak rate | one triangle a cycle | 0.941: 4 cycles lost in every batch of 64 at the corner turn and the gather | 03646ae, run 013 (bench run `peak`, `make peak`) |
 | latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 564 fast triangles over all runs, none late | a269fbe, bench runs `latency` and `review`, `make latency` |
 | outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 47.51 % at the floorplan, 51.0 % final | a269fbe, run 009, `make targets` |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | a269fbe, run 009 |
@@ -55,7 +55,7 @@ One check is open, in `signoff/pending`:
   sign-off's equiv check of the final netlist against the synthesized one,
   pass meanwhile.
 
-Two rate targets are not met by the RTL (run 010): the peak rate is 0.941
+Two rate targets are not met by the RTL (run 013): the peak rate is 0.941
 triangles a cycle against one, so the project's `peak` check fails, and the
 workload's rate falls below 0.5 at one seed of eight.
 
