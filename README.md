@@ -66,11 +66,28 @@ typical-only SRAM views and are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, the bench with coverage and mutants through sign-off's function checks, synthesis, placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off checks of the placed design |
-| `make` | synthesis, layout to GDS, the clock report and the hand-off views into `build/` |
-| `make views` | the block's abstract LEF and its Liberty models at the slow and fast corners, from the final layout, in `build/layout` |
+| `make ci` | the test command: model tests, cases up to date and the bench with coverage and mutants through sign-off's function checks, side by side with synthesis, placement with its checks, equivalence of the placed netlist with the RTL and the early sign-off checks of the placed design |
+| `make` | synthesis, layout to GDS (with the post-route ECO stage), the clock report and the block's views into `build/` |
+| `make handoff` | the hand-off files into `build/handoff/` (below), with the stand-alone constraints timed back against the block's own timing |
+| `make views-check` | the abstract and the timing models read into a small top, timed at SS and FF against the block's own boundary timing |
 | `make model` | the protocol models of the position cache (outside CI, about three minutes) |
-| `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`) |
+| `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make release` | `make signoff`, then the sign-off command's release bars on the same build |
+| `make cells` | cells by kind after synthesis and in the final layout |
+
+## Hand-off files
+
+`make handoff` writes these from the final layout into `build/handoff/`, with
+a `README.txt` that describes them. None of them is committed.
+
+| file | contents |
+|---|---|
+| `mangalore_bin.gds` | the layout; the SRAM macros are abstracts without layout, which the top merges |
+| `mangalore_bin.lef` | the abstract, with the supply pins on M9 |
+| `mangalore_bin_ss.lib`, `mangalore_bin_ff.lib` | timing models at SS and FF, functional mode |
+| `mangalore_bin.v`, `mangalore_bin_pg.v` | the final netlist, plain and with supply pins |
+| `mangalore_bin.spef` | the extracted parasitics, which serve both corners (the kit has one extraction model) |
+| `mangalore_bin_func_ss.sdc` and the like | stand-alone constraints for each mode (`func`, `shift`) and corner |
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the flow's tools listed with their versions in
