@@ -136,3 +136,41 @@ sign-off command's ``--record`` option, against which later whole runs are
 compared. The pictures ``place.png`` and ``route.png`` (``make
 build/layout/place.png build/layout/route.png``) and ``drop_vdd.png``
 (``scripts/drop_map.py``) are of run 009 too.
+
+CI time
+-------
+
+``make ci`` ran in a fresh clone of commit d8584f4 with an empty HOME, through
+``.ci/run``, in 15 min 22 s, of which the steps took 914 s. The function
+checks run beside the flow, so the time is that of the slower lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - step
+     - seconds
+   * - function checks
+     - model tests
+     - 3
+   * -
+     - cases up to date
+     - 13
+   * -
+     - bench, coverage and mutants
+     - 652
+   * - flow
+     - synthesis
+     - 49
+   * -
+     - placement with its checks
+     - 129
+   * -
+     - equivalence of the placed netlist
+     - 62
+   * -
+     - early sign-off checks
+     - 674
+
+The slowest step is the early sign-off check of the placed design, and the
+flow lane (914 s) sets the time. The bench lane took 668 s.
