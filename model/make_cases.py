@@ -1157,6 +1157,44 @@ def frame_settings(case):
     case.end_frame()
 
 
+def grid_sizes(case):
+    # one frame for every bin count that GRID can give, each with a full-grid triangle
+    shapes = {}
+    for columns in range(1, 17):
+        for rows in range(1, 17):
+            shapes.setdefault(columns * min(rows, 128 // columns), []).append((columns, rows))
+    counts = sorted(shapes)
+    case.random.shuffle(counts)
+
+    def grid(bins):
+        columns, rows = case.random.choice(shapes[bins])
+        return encode_grid(columns, rows, case.random.randint(4, 8), case.random.randint(4, 8))
+
+    case.frame(grid_value=grid(counts[0]))
+    draws = []
+    for x, y, w in [(1e9, 0.5, 1.0), (0.25, 0.5, -1.0), (float("inf"), 0.0, 1.0),
+                    (0.5, float("nan"), 2.0)]:
+        special = case.fresh()
+        case.vertex(special, x, y, w)
+        indices = front_facing(case, scattered_triangles(case, 3, 256, 128, large=0.3))
+        indices[case.random.randrange(3)] = special
+        draws.append((indices, case.index_buffer(indices)))
+
+    # the next frame's grid and stream addresses are written as soon as a draw is taken,
+    # while its triangles wait for their index beat and positions
+    for k, bins in enumerate(counts):
+        indices, address = draws[k % len(draws)]
+        case.draw(indices, address=address)
+        if k + 1 < len(counts):
+            mask_base = case.stream_address
+            case.stream_address += FRAME_SPACING
+            assert mask_base >> 32 == case.stream_address >> 32
+            case.reg(reg.GRID, grid(counts[k + 1]))
+            case.reg(reg.MASK_BASE_LO, mask_base)
+            case.reg(reg.BIN_BASE_LO, mask_base + 0x10000)
+        case.end_frame(idle=k + 1 == len(counts))
+
+
 def near_eye(case):
     # P visible, U out of the snap range with w > 0, N with w not positive
     case.frame()
@@ -1394,6 +1432,8 @@ CASES_BY_NAME = {
                      "a slot looked up one to three cycles after its reallocation"),
     "relock": (relock, 120, "a slot hit in the cycle in which its release is checked"),
     "peak": (peak, 119, "a cache-resident mesh of single-window triangles, drawn three times"),
+    "grid_sizes": (grid_sizes, 119,
+                   "a full-grid triangle on every bin count, the next grid written mid-frame"),
 }
 
 

@@ -1143,6 +1143,70 @@ module mangalore_bin_tb;
     check_register(BIAS_Y, value, "after a write to SCALE_X repeated by a core reset");
   endtask
 
+  // test mode passes rst_n straight to the logic, so this reset lasts one cycle, the one in
+  // which a returned position would move on from the transform's first stage
+  task automatic short_reset_in_transform();
+    bit [31:0] value;
+    longint    start;
+
+    begin_case("reset_after");
+    fork
+      run_stimulus();
+    join_none
+    wait (descriptors_sent == descriptor_total);
+    abort_stimulus = 1;
+    wait (!stimulus_running);
+    abort_stimulus = 0;
+    traffic_expected = 0;
+
+    // the configuration clock is switched while both clocks are low
+    @(negedge cfg_clk);
+    @(negedge clk);
+    test_mode = 1;
+
+    // pret_ready rises at the edge at which the position enters the first stage
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 10_000) begin
+        error("no position return for the one-cycle core reset");
+        break;
+      end
+    end while (pret_valid !== 1'b1 || pret_ready !== 1'b1);
+    do
+      @(negedge clk);
+    while (pret_ready !== 1'b1);
+    $display("one-cycle core reset in test mode after cycle %0d, %0d positions outstanding",
+             cycle, positions_outstanding);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+
+    // the synchroniser is back at its idle level before test mode ends
+    repeat (8) @(posedge clk);
+    @(negedge cfg_clk);
+    @(negedge clk);
+    test_mode = 0;
+
+    for (int i = 0; i < 1024; i++)
+      register_shadow[i] = 0;
+    load_case("reset_after");
+
+    // a position let out of the transform would return to a slot that is not pending
+    repeat (100) @(posedge clk);
+    register_read(STATUS, value);
+    if (value !== 32'h0)
+      error($sformatf("STATUS reads %h after a one-cycle core reset, expected 00000000", value));
+
+    last_traffic_cycle = cycle;
+    traffic_expected = 1;
+    run_stimulus();
+    finish_case("reset_after");
+  endtask
+
   task automatic run_core_reset();
     bit [31:0] value;
     bit        completed;
@@ -1209,6 +1273,7 @@ module mangalore_bin_tb;
     traffic_expected = 1;
     run_stimulus();
     finish_case("reset_after");
+    short_reset_in_transform();
   endtask
 
   // an access cut by a configuration reset, then one in the first cycle after it
@@ -1389,6 +1454,7 @@ module mangalore_bin_tb;
         run_case("grids");
         run_case("small_draws");
         run_case("overflow");
+        run_case("grid_sizes");
       end
       "full_grid":    run_workload("full_grid", "full_grid_triangles_per_cycle", 0);
       "rates": begin
