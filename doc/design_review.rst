@@ -11,7 +11,8 @@ case to its folder under ``tests/cases``.
 Findings DR-11 to DR-15 came from a second reading of the plan against the
 requirements, after the RTL freeze. The specification already handled DR-11,
 DR-12, DR-13 and DR-15, which gained directed tests. DR-14 changed the reset
-synchronisers.
+synchronisers. DR-16 came from the peak-rate measurement of run 013 and
+changed the corner turn and the gather.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,24 @@ synchronisers.
        to the same row in place of the bank's read data.
      - case ``reallocation`` in run ``review``, with the second lookup one
        to three cycles behind the allocation on every bank
+   * - DR-16
+     - In the burst of case ``peak`` the corner turn stops its flush in the
+       cycle in which a finished batch is offered to the packer, so
+       ``win_ready`` falls once a batch. The stall reaches the gather while a
+       gathered triangle waits for the output register, and the gather drops
+       it and replays from the queue head. Every batch of 64 triangles loses
+       4 cycles, and the block places 0.941 triangles a cycle against the
+       required 1.0.
+     - medium
+     - The flush goes on in the cycle of the take and writes to the half that
+       the take frees, and its bins start the next batch's mask. A gathered
+       triangle that meets a stall stays in flight with its positions held
+       and is loaded once the output is free, so a stall of one cycle costs
+       one cycle. The release queue checks two slots a cycle in place of
+       one, because the burst brings 1.06 slots a triangle and a full queue
+       would hold the gather.
+     - run ``peak`` and the project's ``peak`` check, which counts the burst
+       at the corner turn against one triangle a cycle
 
 One finding was not taken: that the kit has no two-port 64 x 64 memory.
 ``fakeregfile_64x64`` has separate read and write ports, so the plan keeps

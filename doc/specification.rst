@@ -12,7 +12,8 @@ bin. It is hardened as one flat ASAP7 macro, ``mangalore_bin``, clocked at
 This document fixes the behaviour bit for bit. The RTL that implements it was
 frozen at commit 3834a51; a later change to the RTL needs a reason from a
 report, a review or a failing test. The reset synchronisers have changed since
-(design review, DR-14). The reference model in
+(design review, DR-14), and so have the corner turn and the gather, for the
+peak rate (DR-16). The reference model in
 ``model/`` implements it, and the testbench checks the RTL against the model.
 Ports and registers are listed in the interface description (``doc/interface.rst``).
 

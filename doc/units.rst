@@ -340,6 +340,47 @@ descriptor in the cycle after ``frame_done``.
      - 32
      - read data in the cycle of ``access``; ``reg_port`` holds it
 
+Gather
+------
+
+The gather takes the triangles that did not leave the lookup on the fast path
+from the queue head, in order. It reads each corner's slot from its bank, up
+to one read per bank a cycle, and the positions arrive in the next cycle. A
+triangle whose corners share a bank takes more than one cycle, and the corners
+read earlier wait in ``partial``. The triangle is loaded into the output
+register in the cycle of its last reads when that register is free and the
+release queue has room for its slots.
+
+Otherwise the triangle stays in flight. Its positions of that cycle go to
+``partial``, and it is loaded in the first cycle in which the output is free
+and the releases fit. Reads issued in the meantime for the next triangle are
+discarded and issued again, so a stall of n cycles costs the gather n cycles.
+While the triangle is held, a resolved triangle that finds the queue full
+keeps the lookup from reading, as it does at any other time.
+
+The release queue holds up to eight slots of gathered triangles. Its first two
+entries are checked in every cycle against the queue and the compare stage,
+and a slot that no triangle there holds, and that no lookup takes in that
+cycle, becomes valid in the next cycle. A triangle of a mesh brings slightly
+more than one new slot on average, so one check a cycle would fill the queue
+and hold the gather below one triangle a cycle.
+
+Corner turn
+-----------
+
+``cturn`` stores the columns of eight triangles in each of its two buffers. A
+full buffer, or the partial one at END_FRAME, is flushed into the fill half of
+the corner-turn macros in eight cycles, two words a cycle, and its bins are
+ORed into the batch mask in the first of them. The flush of the eighth buffer
+of a batch offers the batch to the packer (``batch_valid``). The packer takes
+it once it has read the previous batch, and the halves then swap.
+
+The flush goes on in the cycle of the take. Its words go to the half that the
+take frees, and its bins start the next batch's mask. A flush waits only while
+a batch is offered and not taken, so the corner turn places one triangle a
+cycle across batch boundaries. ``win_ready`` is low while the buffer of the
+next triangle is still pending and from END_FRAME until its batch is offered.
+
 Wrappers
 --------
 

@@ -146,14 +146,18 @@ module cturn #(
   logic       full_offer;
   logic       end_offer;
   logic       batch_take;
+  logic       write_half;
 
+  // A buffer flushes on in the cycle that the packer takes a batch. Its words then go to the half
+  // that the take frees, which the packer has finished reading, and its bins start the next mask.
   assign buffer_full = triangle_done && triangle_index[2:0] == 3'd7;
   assign buffer_partial = marker_take && triangle_index[2:0] != 3'd0;
-  assign flush_active = pending[flush_next] && !batch_valid;
+  assign flush_active = pending[flush_next] && (!batch_valid || batch_ready);
   assign flush_done = flush_active && flush_step == 3'd7;
   assign full_offer = flush_done && pending_closes[flush_next];
   assign end_offer = end_request && pending == 2'b00 && !batch_valid;
   assign batch_take = batch_valid && batch_ready;
+  assign write_half = fill_half ^ batch_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +252,7 @@ module cturn #(
       fill_half <= 1'b0;
     end else if (batch_take) begin
       batch_valid <= 1'b0;
-      batch_mask <= '0;
+      batch_mask <= flush_active && flush_step == 3'd0 ? flush_bins : '0;
       fill_half <= !fill_half;
     end else begin
       if (flush_active && flush_step == 3'd0) begin
@@ -277,7 +281,7 @@ module cturn #(
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     sram_2p_64x64 u_turn (
       .write_clk     (clk),
-      .write_enable  (flush_active && fill_half == 1'(macro / 2)),
+      .write_enable  (flush_active && write_half == 1'(macro / 2)),
       .write_address (flush_address[macro % 2]),
       .write_data    (flush_word[macro % 2]),
       .write_mask    ({64{1'b1}}),

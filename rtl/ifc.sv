@@ -201,6 +201,7 @@ module ifc (
   logic        flight_end;
   logic [37:0] partial [3];
   logic [2:0]  gather_issued;
+  logic        gather_held;
   logic [37:0] output_position [3];
   logic        output_previous_valid;
 
@@ -230,11 +231,11 @@ module ifc (
 
   // A resolved triangle that waits for room in the queue keeps the lookup from reading, so that
   // the banks stay free for returns. A gather in its last cycle will usually make room, and the
-  // lookup reads then in case it does.
+  // lookup reads then in case it does, but not again while the gathered triangle is held.
   logic eval_waits;
 
   assign eval_waits = eval_valid && eval_resolved == 3'b111 && queue_count == 7'(QUEUE_DEPTH)
-                      && !(flight_valid && flight_last);
+                      && !(flight_valid && flight_last && !gather_held);
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -629,7 +630,7 @@ module ifc (
   logic [2:0] release_push;
   logic [2:0] release_pushes;
   logic       release_room;
-  logic       gather_drop;
+  logic       gather_hold;
 
   always_comb begin
     release_pushes = 3'd0;
@@ -641,7 +642,7 @@ module ifc (
 
   assign release_room = release_count + 4'(release_pushes) <= 4'(RELEASE_DEPTH);
   assign gather_load = flight_valid && flight_last && output_free && release_room;
-  assign gather_drop = flight_valid && flight_last && !gather_load;
+  assign gather_hold = flight_valid && flight_last && !gather_load;
 
   // output assembly for the fast path and the gather
   logic [37:0] assembled [3];
@@ -715,17 +716,18 @@ module ifc (
   assign tri_unsnappable = {output_position[2][36], output_position[1][36], output_position[0][36]};
   assign tri_w_not_positive = {output_position[2][37], output_position[1][37], output_position[0][37]};
 
-  // a gathered triangle that finds the output busy is dropped and the gather replays from the head
+  // A gathered triangle that finds the output busy stays in flight, with every position in
+  // partial, and the reads issued meanwhile for the next one are thrown away and issued again.
   logic       ahead_pop;
   logic       ahead_fetch;
   logic [1:0] ahead_kept;
 
-  assign ahead_pop = gather_last && !gather_drop;
+  assign ahead_pop = gather_last && !gather_hold;
   assign ahead_kept = 2'(ahead_valid[0]) + 2'(ahead_valid[1]) - 2'(ahead_pop);
-  assign ahead_fetch = !gather_drop && gather_left != 7'd0 && ahead_kept != 2'd2;
+  assign ahead_fetch = gather_left != 7'd0 && ahead_kept != 2'd2;
 
   always_ff @(posedge clk) begin
-    if (rst || gather_drop) begin
+    if (rst) begin
       ahead_valid[0] <= 1'b0;
       ahead_valid[1] <= 1'b0;
       ahead_ready[0] <= 1'b0;
@@ -767,19 +769,18 @@ module ifc (
       flight_valid <= 1'b0;
       flight_last <= 1'b0;
       gather_issued <= '0;
+      gather_held <= 1'b0;
       gather_pointer <= '0;
-    end else if (gather_drop) begin
-      flight_valid <= 1'b0;
-      flight_last <= 1'b0;
-      gather_issued <= '0;
-      gather_pointer <= queue_head;
     end else begin
-      flight_valid <= gather_ready;
-      flight_last <= gather_last;
-      if (gather_last) begin
-        gather_issued <= '0;
-      end else if (gather_ready) begin
-        gather_issued <= gather_issued | gather_read;
+      gather_held <= gather_hold;
+      if (!gather_hold) begin
+        flight_valid <= gather_ready;
+        flight_last <= gather_last;
+        if (gather_last) begin
+          gather_issued <= '0;
+        end else if (gather_ready) begin
+          gather_issued <= gather_issued | gather_read;
+        end
       end
       if (ahead_fetch) begin
         gather_pointer <= gather_pointer + 6'd1;
@@ -788,13 +789,15 @@ module ifc (
   end
 
   always_ff @(posedge clk) begin
-    if (gather_ready && !gather_drop) begin
+    if (gather_hold) begin
+      flight_mask <= '0;
+    end else if (gather_ready) begin
       flight_mask <= gather_read;
       flight_kind <= head_kind;
       flight_number <= head_number;
       flight_end <= head_end;
     end
-    if (flight_valid && !flight_last) begin
+    if (flight_valid && (!flight_last || gather_hold)) begin
       for (int c = 0; c < 3; c++) begin
         if (flight_mask[c]) begin
           partial[c] <= select_position[c];
@@ -823,11 +826,7 @@ module ifc (
         queue_live[queue_tail] <= 1'b1;
       end
       queue_count <= queue_count + 7'(enqueue) - 7'(gather_load);
-      if (gather_drop) begin
-        gather_left <= queue_count + 7'(enqueue);
-      end else begin
-        gather_left <= gather_left + 7'(enqueue) - 7'(ahead_fetch);
-      end
+      gather_left <= gather_left + 7'(enqueue) - 7'(ahead_fetch);
     end
   end
 
@@ -835,45 +834,56 @@ module ifc (
   logic [7:0] lookup_update_row [4];
   logic [1:0] lookup_update_state [4];
 
-  // lock releases, one a cycle, checked against every holder
-  logic       release_used;
-  logic       release_check;
-  logic [9:0] release_head;
-  logic       release_relocked;
+  // Lock releases, two a cycle, each checked against every holder. A gathered triangle brings
+  // slightly more than one slot on average, so one check a cycle would fill the release queue
+  // and hold the gather below one triangle a cycle.
+  logic       release_used [2];
+  logic       release_check [2];
+  logic [9:0] release_head [2];
+  logic       release_relocked [2];
   logic       release_do;
   logic [9:0] release_done_slot;
+  logic       release_second_do;
+  logic [9:0] release_second_slot;
 
-  assign release_head = release_slot[0];
-  assign release_check = release_count != 4'd0;
+  assign release_head[0] = release_slot[0];
+  assign release_head[1] = release_slot[1];
+  assign release_check[0] = release_count != 4'd0;
+  assign release_check[1] = release_count > 4'd1;
 
   always_comb begin
-    release_used = 1'b0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      for (int c = 0; c < 3; c++) begin
-        if (queue_live[e] && queue_kind[e][c] == KIND_SLOT && !queue_end[e] && queue_number[e][c] == release_head) begin
-          release_used = 1'b1;
+    for (int r = 0; r < 2; r++) begin
+      release_used[r] = 1'b0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (queue_live[e] && queue_kind[e][c] == KIND_SLOT && !queue_end[e] && queue_number[e][c] == release_head[r]) begin
+            release_used[r] = 1'b1;
+          end
         end
       end
-    end
-    for (int c = 0; c < 3; c++) begin
-      if (eval_valid && eval_kind[c] == KIND_SLOT && eval_resolved[c] && eval_vertex[c][9:0] == release_head) begin
-        release_used = 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        if (eval_valid && eval_kind[c] == KIND_SLOT && eval_resolved[c] && eval_vertex[c][9:0] == release_head[r]) begin
+          release_used[r] = 1'b1;
+        end
       end
+      release_relocked[r] = lookup_update[release_head[r][1:0]] && lookup_update_row[release_head[r][1:0]] == release_head[r][9:2];
     end
-    release_relocked = lookup_update[release_head[1:0]] && lookup_update_row[release_head[1:0]] == release_head[9:2];
   end
 
   // the check is applied a cycle later, and a lock taken in the check cycle cancels it
   always_ff @(posedge clk) begin
     if (rst) begin
       release_do <= 1'b0;
+      release_second_do <= 1'b0;
     end else begin
-      release_do <= release_check && !release_used && !release_relocked;
+      release_do <= release_check[0] && !release_used[0] && !release_relocked[0];
+      release_second_do <= release_check[1] && !release_used[1] && !release_relocked[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    release_done_slot <= release_head;
+    release_done_slot <= release_head[0];
+    release_second_slot <= release_head[1];
   end
 
   logic [9:0] release_next [RELEASE_DEPTH + 3];
@@ -887,7 +897,12 @@ module ifc (
       release_next[r] = release_slot[r];
     end
     release_count_next = release_count;
-    if (release_count != 4'd0) begin
+    if (release_count > 4'd1) begin
+      for (int r = 0; r < RELEASE_DEPTH + 1; r++) begin
+        release_next[r] = release_next[r + 2];
+      end
+      release_count_next = release_count_next - 4'd2;
+    end else if (release_count != 4'd0) begin
       for (int r = 0; r < RELEASE_DEPTH + 2; r++) begin
         release_next[r] = release_next[r + 1];
       end
@@ -933,7 +948,8 @@ module ifc (
       probe_updated[b] <= lookup_update[b] && lookup_update_row[b] == lookup_row[b];
       probe_update_state[b] <= lookup_update_state[b];
       probe_returned[b] <= return_lock && return_lock_slot == {lookup_row[b], 2'(b)};
-      probe_released[b] <= release_do && release_done_slot == {lookup_row[b], 2'(b)};
+      probe_released[b] <= release_do && release_done_slot == {lookup_row[b], 2'(b)}
+                           || release_second_do && release_second_slot == {lookup_row[b], 2'(b)};
     end
   end
 
@@ -948,7 +964,8 @@ module ifc (
           slot_state[s] <= lookup_update_state[s % 4];
         end else if (return_lock && return_lock_slot == 10'(s)) begin
           slot_state[s] <= STATE_LOCKED;
-        end else if (release_do && release_done_slot == 10'(s) && slot_state[s] == STATE_LOCKED) begin
+        end else if ((release_do && release_done_slot == 10'(s) || release_second_do && release_second_slot == 10'(s))
+                     && slot_state[s] == STATE_LOCKED) begin
           slot_state[s] <= STATE_VALID;
         end
       end
