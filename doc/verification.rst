@@ -218,9 +218,8 @@ cells).
      - pass: 260.9 to 275.6 ps with 14.7 ps of skew at the slow corner, 164.0
        to 178.6 ps with 14.6 ps at the fast corner
    * - ``peak``
-     - fails: 448 triangles placed in 476 cycles, 0.941 a cycle, on the RTL
-       of commit 03646ae (run 013); it passes with
-       ``PEAK_LIMIT=0.94``
+     - pass: 448 triangles placed in 448 cycles, 1.000 a cycle (run 014);
+       it failed with 0.941 on the RTL of commit 03646ae (run 013)
 
 The ``latency`` run spaces the index beats 320 cycles apart, so that later
 triangles of its draw find their vertices valid and the pipeline empty. The
