@@ -38,7 +38,7 @@ two routing tracks. ``clk`` and the scan pins have fixed places. The other
 pins are placed by the flow inside the span of their group, so their exact
 positions are taken from the abstract LEF of the release.
 
-.. list-table:: Pins by edge (baseline build of 03646ae)
+.. list-table:: Pins by edge (run 015)
    :header-rows: 1
 
    * - edge
@@ -70,7 +70,7 @@ positions are taken from the abstract LEF of the release.
    * - east
      - ``m_axi_*``
      - M4
-     - y = 4.716 to 122.796
+     - y = 3.372 to 129.612
      - 384
    * - north
      - ``scan_in[i]``, ``scan_out[i]``
@@ -106,7 +106,7 @@ Layers
 The SRAM macros use M1 to M4 inside their outlines, and the supply straps on
 M5 to M7 are denser over them. No signal is routed above M7 inside the block,
 and the top routes no signal across it. The abstract LEF obstructs M1 to M9
-and the implant layers over the whole die (baseline build of 03646ae), so the
+and the implant layers over the whole die (run 015), so the
 top's router treats the block as a full blockage on every layer and reaches
 it only at its pins. The top's supply grid meets the block at the M9 straps.
 
@@ -127,16 +127,16 @@ arrival at each sink, on extracted wires, so the derates cancel.
      - skew (ps)
      - mean (ps)
    * - SS, 0.63 V, 100 C
-     - 260.9 to 275.6 (run 009)
-     - 14.7 (run 009)
-     - 267.3 (baseline build of 03646ae)
+     - 258.8 to 273.9
+     - 15.1
+     - 267.2
    * - FF, 0.77 V, 0 C
-     - 164.0 to 178.6 (run 009)
-     - 14.6 (run 009)
-     - 170.5 (baseline build of 03646ae)
+     - 162.8 to 179.1
+     - 16.3
+     - 171.8
 
-The mean is over the 21,207 register and 12 macro clock pins of ``clk``. The
-baseline build gives the same range and skew as run 009.
+The figures are of run 015 (``make clock``). The mean is over the 21,219
+register and 12 macro clock pins of ``clk``.
 
 The limits of the specification are 350 ps of insertion delay and 80 ps of
 skew at every corner. The Liberty models of the block carry the tree's delay
@@ -258,11 +258,11 @@ differ by at most one flip-flop. The clock gates take their test enable from
      - value
      - run
    * - chain lengths
-     - 1,330 flip-flops (chains 0 to 14), 1,329 (chain 15)
-     - baseline build of 03646ae
+     - 1,331 flip-flops (chains 0 to 10), 1,330 (chains 11 to 15)
+     - run 015
    * - shift through all chains in the four-state simulator
      - pass, 64 bits on each chain
-     - run 009
+     - run 015
 
 A chain inverts its data once for every flip-flop, because the kit's scan
 flip-flop has only an inverted output, and once for every inverter that
@@ -275,7 +275,7 @@ Supply
 The supply pins are the 45 M9 straps of each net, 1.6 um wide and running
 north to south over the height of the core. The straps of ``VSS`` are centred
 at x = 7.56 + 5.4 k um and those of ``VDD`` at x = 10.16 + 5.4 k um, for k = 0
-to 44 (baseline build of 03646ae). The top's grid must connect to every
+to 44 (run 015). The top's grid must connect to every
 strap, 90 in all.
 
 The abstract obstructs M9 over the whole die, the pins included, and there are
@@ -291,7 +291,7 @@ which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
 every M9 pin held at the supply, so the rest is the budget for the top's grid
 from its supply to the worst of these pins.
 
-.. list-table:: Static drop at 75.71 mW, typical corner, workload run (run 009)
+.. list-table:: Static drop at 75.1 mW, typical corner, workload run (run 015)
    :header-rows: 1
 
    * - rail
@@ -300,15 +300,15 @@ from its supply to the worst of these pins.
      - left for the top's grid
    * - ``VDD``
      - 2 %, 14 mV
-     - 1.07 % (7.5 mV), at cache bank 2
-     - 0.93 % (6.5 mV)
+     - 1.15 % (8.0 mV)
+     - 0.85 % (6.0 mV)
    * - ``VSS``
      - 2 %, 14 mV
-     - 1.33 % (9.3 mV), at corner-turn file 0
+     - 1.33 % (9.3 mV)
      - 0.67 % (4.7 mV)
 
-The block draws about 108 mA on each rail at that power, or 2.4 mA per pin
-on average. Both figures are derived from the power of run 009, not measured.
+The block draws about 107 mA on each rail at that power, or 2.4 mA per pin
+on average. Both figures are derived from the power of run 015, not measured.
 
 Rates
 -----
@@ -319,7 +319,7 @@ latency, and whose shader cluster returns positions 24 to 96 cycles after the
 request. The specification requires 0.5 triangles a cycle on the indexed-mesh
 workload with 16-bit indices.
 
-.. list-table:: Sustained rates (run 009)
+.. list-table:: Rates (run 015)
    :header-rows: 1
 
    * - workload
@@ -328,16 +328,24 @@ workload with 16-bit indices.
      - triangles a second at 1066.7 MHz
    * - indexed mesh, 16-bit indices
      - ``workload``
-     - 0.504
-     - 537.6 million
+     - 0.503
+     - 536.5 million
    * - indexed mesh, 32-bit indices
-     - ``workload32``
-     - 0.393
-     - 419.2 million
+     - ``rates``
+     - 0.395
+     - 421.3 million
    * - a full-grid triangle in every batch of 64, 128 bins
-     - ``full_grid``
-     - 0.356
-     - 379.7 million
+     - ``rates``
+     - 0.355
+     - 378.7 million
+   * - peak, a cache-resident mesh of single-window triangles
+     - ``peak``
+     - 1.000
+     - 1,066.7 million
+
+The workload reads 0.5002 to 0.5071 over seeds 1 to 8 (run 014), and its
+rate is set by the 64-entry triangle queue against the round trip of the
+positions, since the queue drains in order (run 013).
 
 The full-grid rate is limited by the memory channel. Such a batch needs 153
 beats, 24 of index reads, one mask and 128 bin words, so it can reach at most
@@ -369,7 +377,7 @@ rest on them and are estimates:
 
    * - figure
      - what it rests on
-   * - power, 75.71 mW (run 009)
+   * - power, 75.1 mW (run 015)
      - the macros' typical Liberty, plus 2.0 mW for each cache bank and
        1.2 mW for each corner-turn file
    * - static drop

@@ -30,11 +30,12 @@ stays at 4 x 2. In the same synthesis a 2 x 2 window saved 2,186 cells and a
 near the first estimate either way.
 
 ``make cells`` counts the cells of the synthesized netlist and of a layout
-database by kind. The figures below are of the baseline build of 03646ae,
-whose final count equals that of run 009. Fill cells (642,939 in the final
+database by kind. The figures below are of run 015, the layout of commit
+639079b, whose release check of two slot releases a cycle (design review,
+DR-16) added about 4,500 cells to synthesis. Fill cells (628,470 in the final
 layout) are left out.
 
-.. list-table:: Cells of the baseline build of 03646ae
+.. list-table:: Cells of run 015
    :header-rows: 1
 
    * - kind
@@ -42,37 +43,37 @@ layout) are left out.
      - after placement
      - final
    * - logic from synthesis
-     - 67,503
-     - 65,895
-     - 65,615
+     - 72,141
+     - 70,724
+     - 70,418
    * - flip-flops
-     - 21,283
-     - 21,283
-     - 21,283
+     - 21,295
+     - 21,295
+     - 21,295
    * - port buffers
      -
-     - 744
-     - 744
+     - 750
+     - 751
    * - other repair buffers
      -
-     - 7,034
-     - 6,948
+     - 6,992
+     - 7,114
    * - logic rebuilt by setup repair
      -
-     - 952
-     - 1,185
+     - 756
+     - 958
    * - clock tree buffers
      -
      -
-     - 965
+     - 796
    * - hold buffers
      -
      -
-     - 7,685
+     - 7,857
    * - standard cells
-     - 88,786
-     - 95,908
-     - 104,425
+     - 93,436
+     - 100,517
+     - 109,189
    * - taps and end caps
      -
      - 5,711
@@ -82,28 +83,25 @@ layout) are left out.
      - 8
      - 8
 
-The logic from synthesis holds the 249 clock gates and the tie cells, 282 in
-the final layout, of which placement repair made 280 copies so that no tie
-drives too many pins. Repair removes or rebuilds 1,888 of the synthesized
-cells by the final layout. The port buffers are 414 on inputs, 324 on outputs
-and 6 on scan outputs. Global placement, which repairs slews and loads as it
-places, adds 6,911 of the other repair buffers, and setup repair the rest.
-The clock tree holds 957 buffers in the tree of ``clk`` and 8 in that of the
-configuration registers. Hold repair adds 4,165 buffers after the clock tree
-and 3,520 in the routing stage, and 6,910 of the 7,685 lie on scan hops,
-where a flip-flop's output reaches the next scan input with no logic between.
+The logic from synthesis holds the clock gates and the tie cells, of which
+placement repair copies some so that no tie drives too many pins. Repair
+removes or rebuilds about 1,700 of the synthesized cells by the final layout.
+Global placement, which repairs slews and loads as it places, adds most of the
+other repair buffers, and setup repair the rest. Hold repair adds 3,749
+buffers after the clock tree, 1,445 in the routing stage and 2,663 in the ECO
+stage after routing, and 7,076 of the 7,857 lie on scan hops, where a
+flip-flop's output reaches the next scan input with no logic between.
 
-The standard cells take 13,807.8 um2 after synthesis, before the scan swap,
-and 16,773.0 um2 in the final layout, beside 166.5 um2 of taps and
+The standard cells take 14,238.7 um2 after synthesis, before the scan swap,
+and 17,218.5 um2 in the final layout, beside 166.5 um2 of taps and
 3,745.3 um2 of macros.
 
-The estimate is corrected to about 104,000 standard cells in the final layout.
-It starts from the synthesized count and adds, for this design, 0.36 hold
-buffers and 0.045 clock tree buffers for every flip-flop, one buffer for every
-switching port, and about 7,000 repair buffers and 1,200 rebuilt cells, less
-about 1,900 synthesized cells that repair removes or rebuilds. About 96,000
-of these cells are placed before the clock tree, which is where the earlier
-estimate of 95,000 stopped.
+The estimate is corrected to about 109,000 standard cells in the final
+layout. It starts from the synthesized count and adds, for this design, 0.37
+hold buffers and 0.04 clock tree buffers for every flip-flop, one buffer for
+every switching port, and about 7,100 repair buffers and 1,000 rebuilt cells,
+less about 1,700 synthesized cells that repair removes or rebuilds. About
+100,500 of these cells are placed before the clock tree.
 
 Outline
 -------
