@@ -192,8 +192,8 @@ counted, 128 of them over the bound, and the run failed.
 Results
 -------
 
-The checks were last run on the final layout of run 009 (``6_final``, 104,425
-cells).
+The checks were last run on the final layout of run 015 (``6_final``,
+109,189 cells), in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -201,29 +201,29 @@ cells).
    * - check
      - result
    * - ``scan-shift``
-     - pass, 16 chains of 1,329 and 1,330 flip-flops, 64 bits compared on
-       each, 1,394 cycles at 10 ns
+     - pass, 16 chains of 1,330 and 1,331 flip-flops, 64 bits compared on
+       each, 1,395 cycles at 10 ns
    * - ``four-state``
      - pass, ``registers`` and ``core_reset`` on the RTL, the synthesized and
        the final netlist
    * - ``targets``
-     - pass: core 246.67 x 164.43 um (1.500 : 1), 47.51 % at the floorplan,
-       51.00 % final, chains of 1,329 and 1,330, SLVT 3.60 % (3,761 of 104,425
-       cells)
+     - pass: core 246.67 x 164.43 um (1.500 : 1), 48.58 % at the floorplan,
+       52.10 % final, chains of 1,330 and 1,331, SLVT 3.19 % (3,480 of
+       109,189 cells)
    * - ``latency``
-     - pass: 564 triangles reach the assertion (27 in the ``latency`` run,
-       537 in ``review``), none late, the worst 8 cycles beyond its extra
+     - pass: 809 triangles reach the assertion (27 in the ``latency`` run,
+       782 in ``review``), none late, the worst 8 cycles beyond its extra
        windows; every bench run passes
    * - ``clock``
-     - pass: 260.9 to 275.6 ps with 14.7 ps of skew at the slow corner, 164.0
-       to 178.6 ps with 14.6 ps at the fast corner
+     - pass: 258.8 to 273.9 ps with 15.1 ps of skew at the slow corner, 162.8
+       to 179.1 ps with 16.3 ps at the fast corner
    * - ``peak``
-     - pass: 448 triangles placed in 448 cycles, 1.000 a cycle (run 014);
-       it failed with 0.941 on the RTL of commit 03646ae (run 013)
+     - pass: 448 triangles placed in 448 cycles, 1.000 a cycle; it failed
+       with 0.941 on the RTL of commit 03646ae (run 013)
 
 The ``latency`` run spaces the index beats 320 cycles apart, so that later
 triangles of its draw find their vertices valid and the pipeline empty. The
-``review`` run, with the cases added for DR-11 to DR-15, brings 537 more
+``review`` run, with the cases added for DR-11 to DR-15, brings 782 more
 triangles to the assertion with their fast mark, where before those cases it
 brought none. In the other runs triangles stream faster than their misses return,
 so every triangle meets contention there.

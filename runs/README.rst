@@ -130,12 +130,52 @@ um2.
      - 0
      - 16,761
      - ``011-views-in-a-top.rst``
+   * - 012
+     - 0c2dc54
+     - GDS, rtl check alone, slack and electrical checks
+     - +23.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - not recorded
+     - ``012-rtl-reader.rst``
+   * - 013
+     - 03646ae
+     - bench on the RTL (rates and peak)
+     - not laid out
+     -
+     -
+     -
+     -
+     -
+     - ``013-rates-and-peak.rst``
+   * - 014
+     - 639079b
+     - bench and function checks on the RTL (peak fix)
+     - not laid out
+     -
+     -
+     -
+     -
+     -
+     - ``014-peak-fix.rst``
+   * - 015
+     - 639079b
+     - whole sign-off from a clean checkout
+     - +35.8
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 17,219
+     - ``015-closure.rst``
 
-``signoff.csv`` holds the main figures of run 009 and was written by the
+``signoff.csv`` holds the main figures of run 015 and was written by the
 sign-off command's ``--record`` option, against which later whole runs are
 compared. The pictures ``place.png`` and ``route.png`` (``make
-build/layout/place.png build/layout/route.png``) and ``drop_vdd.png``
-(``scripts/drop_map.py``) are of run 009 too.
+build/layout/place.png build/layout/route.png``) are of run 015, and
+``drop_vdd.png`` (``scripts/drop_map.py``) is of run 009.
 
 CI time
 -------

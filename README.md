@@ -9,58 +9,60 @@ stream per bin. It is hardened as one flat ASAP7 macro at 1066.7 MHz
 (937.5 ps) with four 256 x 64 cache banks and four 64 x 64 corner-turn
 register files.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The RTL was frozen at commit 3834a51, and the outline with it: a core of
-246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2). Its reset
-synchronisers changed after the freeze (design review, DR-14).
+The outline was frozen with the RTL at commit 3834a51: a core of
+246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2). The RTL
+changed after the freeze where a review finding, a sign-off check or a failing
+target gave the reason: the reset synchronisers (design review, DR-14), the
+packed slot states that the rtl check's reader needed (run 012, proved equal),
+and the corner turn and gather for the peak rate (DR-16, run 014).
 
-The block is **not signed off**: the latest whole sign-off run (run 009)
-passed 27 checks and left the rtl check open (see Status).
+The whole sign-off of commit 639079b from a clean checkout (run 015) gives
+**SIGNOFF PASS**, with 27 checks passed and seven not applicable, and the
+project's own checks pass on the same build.
 
 ## Targets and results
 
 Each figure names the commit and the run that gave it. Runs are recorded in
-`runs/`; the bench runs are those of `design.json`.
+`runs/`; the bench runs are those of `design.json`. Run 015 is the whole
+sign-off of commit 639079b from a clean checkout (`make signoff`).
 
 | target (specification) | limit | measured | commit, run |
 |---|---|---|---|
 | core clock | 937.5 ps | 937.5 ps in every run | all |
-| setup at SS, 0.63 V, 100 C, with OCV | no violation | +28.5 ps worst on extracted wires (sign-off) | a269fbe, run 009 |
-| hold at SS and FF | no violation | +12.7 ps worst at FF (sign-off) | a269fbe, run 009 |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.504 (32-bit indices 0.393, a full-grid triangle in every batch 0.356); 0.4996 to 0.5071 over seeds 1 to 8, below 0.5 at seed 7 | a269fbe, run 009 (bench runs `workload`, `workload32`, `full_grid`); 03646ae, run 013 (seeds) |
-| peak rate | one triangle a cycle | 0.941: 4 cycles lost in every batch of 64 at the corner turn and the gather | 03646ae, run 013 (bench run `peak`, `make peak`) |
-| latency without contention | at most 9 cycles | 8 cycles for one window, 9 for two, 11 for four (one per extra window): 564 fast triangles over all runs, none late | a269fbe, bench runs `latency` and `review`, `make latency` |
-| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 47.51 % at the floorplan, 51.0 % final | a269fbe, run 009, `make targets` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | a269fbe, run 009 |
-| SLVT share | at most 28 % of cells | 3.60 % of 104,425 cells | a269fbe, run 009, `make targets` |
-| clock insertion delay, skew | at most 350 ps, 80 ps | 275.6 ps and 14.7 ps at SS, 178.6 ps and 14.6 ps at FF | a269fbe, run 009, `make clock` |
-| static IR drop | at most 2 % per rail | 1.07 % VDD, 1.33 % VSS (an estimate, the SRAM views are typical only) | a269fbe, run 009 |
-| DRC, LVS | clean | clean | a269fbe, run 009 |
-| placed cells | about 50,000 (estimate) | 104,425 with buffers and the clock tree; the estimate is corrected in `doc/plan.rst` | a269fbe, run 009 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,329 and 1,330 flops, shifted through in the four-state simulator | a269fbe, run 009, `make scan-shift` |
+| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | 639079b, run 015 |
+| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | 639079b, run 015 |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 | 639079b, run 015 (bench runs `workload`, `rates`); run 014 (seeds) |
+| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles, at the corner turn and at the ports | 639079b, run 015 (bench run `peak`, `make peak`) |
+| latency without contention | at most 9 cycles | 8 cycles for one window: 809 fast triangles over all runs, none late | 639079b, run 015 (`make latency`) |
+| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final | 639079b, run 015, `make targets` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | 639079b, run 015 |
+| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 639079b, run 015, `make targets` |
+| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF | 639079b, run 015, `make clock` |
+| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (an estimate, the SRAM views are typical only) | 639079b, run 015 |
+| DRC, LVS | clean | clean | 639079b, run 015 |
+| placed cells | about 50,000 (estimate) | 109,189 standard cells with buffers and the clock tree (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` | 639079b, run 015, `make cells` |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator | 639079b, run 015, `make scan-shift` |
+| CI time | about 20 minutes | 15 min 22 s, the early sign-off checks the slowest step | d8584f4, `runs/README.rst` |
 
 ## Status
 
-The whole sign-off of run 009 passes 27 checks of function, logic, timing,
-layout and the decks, and the project's own checks pass on the same build.
-One check is open, in `signoff/pending`:
+Closed in run 015: every check of the sign-off command, with the rtl check
+inside the whole run in 57 minutes and no raised patience, and the project's
+scan shift, four-state, targets, latency, peak and clock checks.
+`signoff/pending` is empty.
 
-- the rtl check, whose SystemVerilog reader was killed at the machine's
-  memory limit (47 GB) inside the whole run, and whose plain Verilog reader
-  cannot read unpacked array ports. Run alone, the reader finished in about
-  35 minutes with an 11.7 GB netlist of the RTL, and the check had not
-  finished reading it when it was stopped; it needs a run of its own of over
-  an hour. The flow's own proof of the placed netlist against the RTL, and
-  sign-off's equiv check of the final netlist against the synthesized one,
-  pass meanwhile.
+Open or not judged:
 
-Two rate targets are not met by the RTL (run 013): the peak rate is 0.941
-triangles a cycle against one, so the project's `peak` check fails, and the
-workload's rate falls below 0.5 at one seed of eight.
-
-The block is therefore not signed off. The power and drop figures rest on the
-typical-only SRAM views and are estimates.
+- the release bars (`make release`) have not been run on this build;
+- the power and drop figures rest on the typical-only SRAM views and are
+  estimates, and current density in the supply grid is not judged;
+- the top reaches the block's 90 M9 supply straps only with M9 shapes of its
+  own, since a generated M8 and M9 mesh did not join them (run 011), and the
+  timing models' clock-to-output arcs are nominal (see `doc/integration.rst`);
+- five mutants of run 015's draw are listed as survivors in `tb/README.rst`,
+  above the bar but without a test that catches them.
 
 ## Using the repository
 
