@@ -128,7 +128,10 @@ The second release check of run 014 added about 4,500 cells to synthesis, so
 the floorplan starts at 48.58 % in place of 47.51 % in the frozen outline,
 which the outline check accepts. The project's own checks (scan shift through
 all 16 chains, four-state runs of the RTL and both netlists, targets,
-latency, peak and clock) passed on this build.
+latency, peak and clock) passed on this build, and ``make signoff`` ended with
+exit 0 after 1 h 31 min::
+
+   own checks passed: scan-shift four-state targets latency peak clock
 
 An earlier whole run of commit d8584f4, the layout before the peak fix, was
 stopped after 42 minutes when the fixed RTL had been laid out. It had passed
