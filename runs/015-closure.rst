@@ -15,7 +15,6 @@ Verdict
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 62 s
    PASS  design       14 of 14 items passed, 71 s
    PASS  structure    7 of 7 items passed, 94 s
@@ -65,7 +64,7 @@ audit of the constraints.
 
 The rtl check passed inside the whole run in 3,442 s, without the raised
 patience. It notes that 451 of 65,129 compare points rest on its random
-cycles rather than a proof. The lock check was not applicable because the
+cycles rather than a proof. The lock check (left out of the excerpt above) was not applicable because the
 clean checkout stood outside the project's workspace, and CI compares the lock
 on every landing.
 
