@@ -214,3 +214,9 @@ checks run beside the flow, so the time is that of the slower lane.
 
 The slowest step is the early sign-off check of the placed design, and the
 flow lane (914 s) sets the time. The bench lane took 668 s.
+
+The same measurement at commit 83976c4, after the peak fix and the new
+cases, took 14 min 15 s, of which the steps took 844 s. The bench with
+coverage and mutants was then the slowest step (757 s), beside a flow lane of
+844 s (synthesis 69 s, placement 161 s, equivalence 74 s, early checks
+540 s).

@@ -44,7 +44,7 @@ sign-off of commit 639079b from a clean checkout (`make signoff`).
 | DRC, LVS | clean | clean | 639079b, run 015 |
 | placed cells | about 50,000 (estimate) | 109,189 standard cells with buffers and the clock tree (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` | 639079b, run 015, `make cells` |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator | 639079b, run 015, `make scan-shift` |
-| CI time | about 20 minutes | 15 min 22 s, the early sign-off checks the slowest step | d8584f4, `runs/README.rst` |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone, the bench with coverage and mutants the slowest step (757 s) | 83976c4, `runs/README.rst` |
 
 ## Status
 
