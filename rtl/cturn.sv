@@ -279,14 +279,37 @@ module cturn #(
   logic        read_half;
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
+    logic write_enable;
+    logic read_enable;
+    logic write_clk;
+    logic read_clk;
+
+    assign write_enable = flush_active && write_half == 1'(macro / 2);
+    assign read_enable = half_read && fill_half != 1'(macro / 2);
+
+    // each clock runs only in the cycles that access its side of the file
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
     sram_2p_64x64 u_turn (
-      .write_clk     (clk),
-      .write_enable  (flush_active && write_half == 1'(macro / 2)),
+      .write_clk     (write_clk),
+      .write_enable  (write_enable),
       .write_address (flush_address[macro % 2]),
       .write_data    (flush_word[macro % 2]),
       .write_mask    ({64{1'b1}}),
-      .read_clk      (clk),
-      .read_enable   (half_read && fill_half != 1'(macro / 2)),
+      .read_clk      (read_clk),
+      .read_enable   (read_enable),
       .read_address  (half_address),
       .read_data     (macro_data[macro])
     );

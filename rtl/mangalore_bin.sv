@@ -325,6 +325,7 @@ module mangalore_bin #(
   pcache u_pcache (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .xf_valid               (xf_valid),
     .xf_ready               (xf_ready),
     .xf_tag                 (xf_tag),

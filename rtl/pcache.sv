@@ -1,6 +1,7 @@
 module pcache (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        xf_valid,
   output logic        xf_ready,
@@ -140,8 +141,18 @@ module pcache (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_clk;
+
+    // the bank is clocked only in the cycles that it is enabled
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     sram_sp_256x64 u_bank (
-      .clk        (clk),
+      .clk        (bank_clk),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
