@@ -241,6 +241,61 @@ triangles to the assertion with their fast mark, where before those cases it
 brought none. In the other runs triangles stream faster than their misses return,
 so every triangle meets contention there.
 
+Power by group
+--------------
+
+``make power-groups`` divides the power of a whole sign-off run among cell
+groups and units. It sets no limit and is not one of the own checks. It reads
+these files of the run named by ``POWER_SIGNOFF`` (by default
+``$(BUILD)/signoff/full``) and writes its report to
+``$(CHECKS_OUT)/power_groups/report.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - used for
+   * - ``power/instances.tsv``
+     - the power of every instance
+   * - ``activity/activity.tcl``
+     - the transitions of every pin in the workload run
+   * - ``layout/final.v``
+     - the netlist that the power was computed on, for the clock paths
+   * - ``report.json``
+     - ``power_mw`` and ``clock_power_mw``, against which the sums are held
+
+The estimates of the macros are read from ``[power]`` of
+``signoff/mangalore_bin.limits.toml``. Sign-off adds them to each macro's
+Liberty power, so ``power_mw`` holds both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - free-running flop
+     - its clock pin is reached from ``clk`` or ``cfg_clk`` through buffers,
+       inverters and the configuration clock mux alone
+   * - gated flop
+     - a clock gate (``ICG``) lies between its clock pin and the port
+   * - clock network
+     - the buffers, inverters, clock gates and the mux on those paths
+   * - unit
+     - the first part of the instance name (``u_ifc`` gives ``ifc``). Cells
+       that layout added are counted by their name as ``(clock tree)``,
+       ``(hold buffers)``, ``(port buffers)`` or ``(repair)``, and the
+       synthesized cells of the top level as ``(top)``
+   * - clock share
+     - a flop's clock-pin transitions over those of its clock port
+   * - data toggles
+     - a flop's output transitions per cycle of its clock port
+
+The target fails when a file is missing, when a line of the table or of the
+activity cannot be read, when the table and the netlist differ by a cell,
+when a flop is reached by no clock port or has no activity, when a macro has
+no estimate, or when the table with the estimates misses ``power_mw`` by more
+than 0.005 mW.
+
 Checks of the sign-off command
 ------------------------------
 

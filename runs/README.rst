@@ -200,6 +200,16 @@ um2.
      - 0
      - 17,219
      - ``018-release.rst``
+   * - 019
+     - 09acfd2
+     - power and cells of run 018 read again, no new run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``019-baseline.rst``
 
 ``signoff.csv`` holds the main figures of run 015 and was written by the
 sign-off command's ``--record`` option, against which later whole runs are

@@ -18,7 +18,7 @@ PEAK_LIMIT ?= 1.0
 # draws of relock_second that align a relock with the second release check
 RELOCK_LEAST ?= 9
 
-.PHONY: own-checks scan-shift four-state targets latency peak relock clock netlist-cells cells
+.PHONY: own-checks scan-shift four-state targets latency peak relock clock netlist-cells cells power-groups
 
 # every check runs, so that one failure hides no other
 own-checks:
@@ -135,3 +135,12 @@ cells:
 	  grep '^cells' $(CHECKS_OUT)/cell_counts/$$design.log || { tail -5 $(CHECKS_OUT)/cell_counts/$$design.log; failed=1; }; \
 	done; \
 	test $$failed -eq 0
+
+# power by cell group and by unit from a whole sign-off run, a report with no limit
+POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_CLOCKS ?= clk cfg_clk
+
+power-groups:
+	@mkdir -p $(CHECKS_OUT)/power_groups
+	set -o pipefail; python3 scripts/power_groups.py $(POWER_SIGNOFF) --limits signoff/$(TOP).limits.toml \
+	  $(addprefix --clock ,$(POWER_CLOCKS)) | tee $(CHECKS_OUT)/power_groups/report.txt

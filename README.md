@@ -88,6 +88,7 @@ Open or not judged:
 | `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | `make signoff`, then the sign-off command's release bars and `make handoff` on the same build |
 | `make cells` | cells by kind after synthesis and in the final layout |
+| `make power-groups` | the power of a whole sign-off run by cell group and by unit, with free-running and gated flops apart (Verification, section Power by group) |
 
 ## Hand-off files
 
