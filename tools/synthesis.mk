@@ -121,3 +121,40 @@ else
 	$(MAKE) -o $(MUTANT_OUT)/synth/$(MUTANT_TOP).v equivalence TOP=$(MUTANT_TOP) SYNTH_OUT=$(MUTANT_OUT)/synth \
 		EQUIV_OUT=$(MUTANT_OUT)/equivalence EQUIV_PORTS_REMOVED= EQUIV_JOB=tools/unit_equivalence.yaml
 endif
+
+# the units that a change leaves alone, each synthesized alone from the current RTL and proved
+# against its copy in a base commit; a unit whose file differs is listed as covered by the testbench
+UNIT_BASE ?= 09acfd2
+UNIT_BASE_DIR = $(BUILD)/base/$(UNIT_BASE)
+UNIT_OUT ?= $(BUILD)/equivalence_units
+UNITS ?= index_fetch ifc xform setup bintest packer regs reg_port cturn pcache
+UNIT_BASE_RTL = $(addprefix $(UNIT_BASE_DIR)/,$(RTL_FILES))
+UNIT_SOURCES ?= $(RTL_FILES)
+.PHONY: equivalence-units
+equivalence-units:
+	rm -rf $(UNIT_BASE_DIR) $(UNIT_OUT)
+	mkdir -p $(UNIT_BASE_DIR)/rtl $(UNIT_OUT)
+	for file in $(RTL_FILES); do git show $(UNIT_BASE):$$file > $(UNIT_BASE_DIR)/$$file || exit 1; done
+	@failed=""; \
+	for unit in $(UNITS); do \
+	  if ! cmp -s rtl/$$unit.sv $(UNIT_BASE_DIR)/rtl/$$unit.sv; then \
+	    echo "$$unit: changed since $(UNIT_BASE), covered by the testbench alone" | tee -a $(UNIT_OUT)/summary.txt; \
+	    continue; \
+	  fi; \
+	  out=$(UNIT_OUT)/$$unit; job=tools/unit_equivalence.yaml; \
+	  mkdir -p $$out; \
+	  echo "create_clock -name clk -period 0.9375 [get_ports clk]" > $$out/unit.sdc; \
+	  if [ $$unit = reg_port ]; then \
+	    job=tools/unit_equivalence_cfg.yaml; \
+	    echo "create_clock -name cfg_clk -period 5.0 [get_ports cfg_clk]" >> $$out/unit.sdc; \
+	  fi; \
+	  if $(MAKE) --no-print-directory synth TOP=$$unit SYNTH_OUT=$$out/synth SYNTH_SDC=$$out/unit.sdc \
+	      RTL_FILES="$(UNIT_SOURCES)" > $$out/synth.log 2>&1 \
+	    && $(MAKE) --no-print-directory -o $$out/synth/$$unit.v equivalence TOP=$$unit SYNTH_OUT=$$out/synth \
+	      EQUIV_OUT=$$out/equivalence EQUIV_PORTS_REMOVED= EQUIV_JOB=$$job EQUIV_RTL="$(UNIT_BASE_RTL)" > $$out/equivalence.log 2>&1; then \
+	    echo "$$unit: proved equal to $(UNIT_BASE)" | tee -a $(UNIT_OUT)/summary.txt; \
+	  else \
+	    echo "$$unit: FAIL, see $$out" | tee -a $(UNIT_OUT)/summary.txt; failed="$$failed $$unit"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
