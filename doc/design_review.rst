@@ -14,6 +14,18 @@ DR-12, DR-13 and DR-15, which gained directed tests. DR-14 changed the reset
 synchronisers. DR-16 came from the peak-rate measurement of run 013 and
 changed the corner turn and the gather.
 
+Findings DR-17 to DR-23 come from a reading of commit d224cce, which gates
+the clocks of the eight macros, against the requirements and the plan. Each
+row works one concrete case through the RTL, and a row of severity none
+records a case that was found safe, with the reason. On that commit every
+testbench run passed in both simulators. Short directed simulations, which
+are not kept, compared each gate's edges with its enable in every testbench
+run and made macro read data unknown one cycle after its read. The timing
+figures come from a layout of d224cce built with the project's flow through
+the clock tree stage, with estimated wires, and are set beside the same stage
+of run 018. That layout was not routed, it is not a recorded run, and its
+figures are not sign-off figures.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 8 30 24
@@ -190,6 +202,120 @@ changed the corner turn and the gather.
        would hold the gather.
      - run ``peak`` and the project's ``peak`` check, which counts the burst
        at the corner turn against one triangle a cycle
+   * - DR-17
+     - Case examined: bank 2 has been idle, and a lookup asks for it in
+       cycle n. ``bank_enable`` rises in cycle n, the gate's latch is open in
+       the low phase of that cycle, and the gate passes the edge that ends
+       it, which is the edge at which the bank samples ``ce_in`` and the row.
+       No fault.
+     - none
+     - None needed. The gate passes exactly the edge at which its enable is
+       sampled, as the ungated clock did, and the same signal drives the
+       macro's own enable pin.
+     - ``make macro-clock``, and every run of the testbench
+   * - DR-18
+     - Case examined: back-to-back accesses. The packer reads a bin group in
+       four consecutive cycles, a flush writes in eight, and a bank can serve
+       a gather, a lookup and a return in successive cycles. The enable stays
+       high and every edge passes. A corner-turn file's read and write clocks
+       come from separate gates and can differ by a few picoseconds, but the
+       packer never reads the half that a flush writes, because the flush
+       moves to the half being read only in the cycle of a batch take, and
+       ``batch_ready`` is high only while the packer's reader is idle. No
+       fault.
+     - none
+     - None needed, because an enable that stays high keeps the gate open.
+     - ``make macro-clock``, runs ``peak`` and ``workload``
+   * - DR-19
+     - Case examined: an access in the first cycle after a core reset, after
+       a configuration reset and after the one-cycle core reset in test mode,
+       and a core reset in mid-traffic. Every enable of the twelve gates is
+       formed from registers that the core reset clears (``allocation_valid``,
+       the return stages' valid bits, ``ahead_valid``, ``eval_valid``,
+       ``look_valid``, the corner-turn's ``pending`` and the packer's
+       ``reading``), so no macro is accessed in that cycle, and the first
+       access follows the first index beat. An access in the cycle in which
+       the reset reaches the logic takes its edge as before the change, and
+       its result is dropped with the reset. No macro enable depends on the
+       configuration domain or on ``cfg_clk``. No fault.
+     - none
+     - None needed. The gates are closed in the first cycle after a reset and
+       open on the first access like any other.
+     - runs ``core_reset`` and ``cfg_reset``, ``make macro-clock``
+   * - DR-20
+     - Case examined: an enable that settles late. The gate's clock pin lies
+       upstream of the macro's clock pin, so the enable must settle earlier
+       than the macro's enable pin required before the change, and an enable
+       that misses the gate drops the access, since the macro then sees no
+       edge at all. The enables are shallow (``flush_active``, ``half_read``
+       and the bank arbiter's request terms, all from registers). After the
+       clock tree stage of d224cce the new gates' enable setup slack at SS is
+       73 ps (the write gate of corner-turn file 3) to 548 ps, and 136 to
+       273 ps on the banks. The same stage of run 018 gave 236 to 557 ps at
+       the macros' enable pins. No fault.
+     - none
+     - None needed. The enable setup is a timing arc of the kit's ICG, so
+       sign-off times it like any other setup check.
+     - sign-off timing of the layout (setup at SS in both modes)
+   * - DR-21
+     - Case examined: the gate's own delay, 28 to 40 ps at SS, on the twelve
+       macro clock pins. Left unbalanced, it would come off the cache read
+       with tag compare and bank select, which is the single-cycle path of
+       the requirements and was within 1.1 ps of the worst path in the final
+       database of run 018 (31.9 ps at SS into ``u_ifc.request_vertex``,
+       timed again for this review), and it would eat into hold at the macro
+       inputs (19.8 ps at FF there). After the clock tree stage of
+       d224cce the tree balances the macro pins with the registers (mean
+       arrival 291.1 and 285.4 ps at SS, against 275.9 and 273.7 ps in run
+       018), insertion delay rises from 281.8 to 296.3 ps and skew from 14.6
+       to 18.9 ps. The worst bank read path falls from 44.2 to 28.0 ps and
+       becomes the block's worst path at that stage, and the worst hold at a
+       macro input falls from 15.6 to 12.9 ps. No fault, but the single-cycle
+       path has less margin.
+     - low
+     - None needed while the routed layout meets it. If it misses, the bank
+       gates are the ones to drop, because the banks are enabled in 36 % of
+       cycles and carry the single-cycle path, while the corner-turn files
+       are read in 3.7 % and written in 19.9 % of cycles and keep over 340 ps
+       of slack on their read paths.
+     - sign-off timing of the layout, ``make clock``
+   * - DR-22
+     - A later stage takes read data from a macro whose clock has stopped.
+       The models drive X at an edge with the enable low, so before the change
+       read data taken later than the cycle after its read was unknown. Now
+       the model gets no such edge and keeps the last read data, which is
+       often still right. Every consumer in the RTL takes read data only in
+       the cycle after its read (tag compare on ``probe_read``, bank select on
+       the fast path and in the gather, the return's tag stage through
+       ``tag_value``, and the packer's capture), so the RTL has no fault. The
+       testbench has lost the check, though. A mutant whose return tag stage
+       takes the tag from the bank in every cycle that it waits fails 8 of
+       the 12 testbench runs at 889b8d1 but only 5 at d224cce, where runs
+       ``cases``, ``core_reset`` and ``errors`` pass it.
+     - low
+     - The simulation models of both macros set their read data to X one core
+       period after the edge that produced it, unless another read edge
+       came. With such models d224cce passes all 12 runs, and the mutant
+       fails 8 again.
+     - not covered until the models change, then every run of the testbench
+       and the four-state runs on the netlists
+   * - DR-23
+     - Case examined: scan shift, and the change between shift and functional
+       mode. With ``scan_en`` high every gate passes every edge, so the macros
+       take each shift edge with enables, rows and data from whatever the scan
+       flip-flops hold and write garbage, as the ungated macros did. Nothing
+       reads it after the functional reset, because the slot states are
+       flip-flops that the reset clears and the packer masks every triangle
+       slot at or above a batch's count. A change of ``scan_en`` in either
+       clock phase gives no short pulse, because the gate's latch is closed
+       while ``clk`` is high and its output is low while ``clk`` is low. The
+       flow's shift-mode timing carries ``clk`` through the gates to the
+       macro pins, so they stay timed in shift. No fault.
+     - none
+     - None needed. Holding the macro gates shut in shift would avoid the
+       garbage writes, but no requirement asks for it, and it would need a
+       test enable other than ``scan_en``.
+     - sign-off timing in the shift mode, ``make scan-shift``
 
 One finding was not taken: that the kit has no two-port 64 x 64 memory.
 ``fakeregfile_64x64`` has separate read and write ports, so the plan keeps
