@@ -14,6 +14,11 @@ synth = "build/synth/mangalore_bin.v"
 def = "$layout.def"
 gds = "build/layout/6_final.gds"
 
+# release 1.1 takes a third off release 1.0's 75.13 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 50
+
 # timing modes
 [[mode]]
 name = "func"
