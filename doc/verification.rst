@@ -48,6 +48,12 @@ Own checks
      - the RTL with ``tests/relock/relock_monitor.sv`` bound into ``ifc``
      - the ``relock_second`` case passes and meets a relock at the second
        release check of a cycle in at least nine draws (``RELOCK_LEAST``)
+   * - ``macro-clock``
+     - the RTL with ``tests/macro_clock/macro_clock_monitor.sv`` bound into
+       both macro models
+     - every bench run passes with every macro access on a clock edge that its
+       gate let through and no edge without an access, every one of the 12
+       macro clock ports is accessed, and accesses equal edges
    * - ``clock``
      - the final database
      - insertion delay and skew of ``clk`` are within the specification's
@@ -134,6 +140,55 @@ first pass has loaded the cache. The monitor prints
 from its first to its last column write, and ``scripts/bench_runs.py`` fails
 the check when that line is missing or below ``PEAK_LIMIT``.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Each corner-turn file has a write clock and a read clock, and each cache bank
+one clock. Each passes through a clock gate (``clock_gate``) whose enable is
+the port's own enable and whose test enable is ``scan_en``. The monitor is
+bound into the kit's macro models, ``fakeregfile_64x64`` (write and read
+port) and ``fakeram_256x64``, rather than into the RTL wrappers, because the
+netlists keep these models and lose the wrappers. It takes ``clk``,
+``rst_n`` and ``scan_en`` from the bench.
+
+The monitor judges every cycle after the first reset in which ``rst_n`` is
+high and ``scan_en`` is low. It samples the enable at the rising edge of
+``clk`` and counts the rising edges of the macro's clock pin from one falling
+edge of ``clk`` to the next, so that the order of the two events within a
+time step does not matter. A cycle fails when the enable is high and no edge
+came, when an edge came with the enable low, when two edges came, or when the
+enable is unknown. The first five faults of a port are reported with
+``$error``, and each port prints one line at the end::
+
+    MACRO CLOCK mangalore_bin_tb.dut.u_pcache.g_bank[0].u_bank.u_macro.u_clock accesses 2862 edges 2862 faults 0
+
+The ``macro-clock`` check runs the bench's twelve runs in the four-state
+simulator with the monitor added, and ``scripts/bench_runs.py --macro-clocks
+12`` fails a run that does not print all 12 lines or whose counts differ, and
+the check when a port saw no access over all runs. The bench may not reach
+inside the design, so the monitor is not in its file list. The sign-off
+configuration instead declares a second bench of the same top with the
+monitor added (``[[extra_bench]]``), for the runs ``workload``,
+``backpressure +seed=2`` and ``core_reset +seed=3``, which reach every port.
+The sign-off command's coverage and mutant checks run it beside the bench,
+and its bench check runs the bench alone. A mutant that only the monitor
+catches does not count at a release.
+
+The monitor takes the macro's enable pin as the access. A change of an enable
+that the gate and the macro follow together is therefore not its concern.
+Such a change shows at the ports when it loses or corrupts data, and a read
+that no output uses is set aside by the sign-off command's mutant check. A
+gate that opens or closes apart from its macro's enable is what the monitor
+catches. With a write gate held open the bench alone still passed.
+
+``make macro-clock-faults`` applies each sed script of ``tests/macro_clock/``
+to a copy of its RTL file in ``CHECKS_OUT`` and runs the ``workload`` case
+on it. It passes only when the run fails on an error of the monitor itself.
+``gate_open.sed`` holds the write gate of corner-turn file 0 open, and
+``access_gated_off.sed`` gates off the writes of cache bank 0. The target is
+not one of the own checks, because the scripts match the RTL text and need
+renewing when those lines change.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -187,6 +242,17 @@ Each check was run once on a bad input and failed.
      - a copy of the project whose ``relock_second`` case holds the
        ``relock`` case instead
      - see Results
+   * - ``macro-clock``
+     - a copy of ``rtl/cturn.sv`` with the write gate of corner-turn file 0
+       held open (``make macro-clock-faults``)
+     - ``clock edge let through without an access`` at 124.688 ns, 7,753
+       edges for 1,568 writes, run failed; the bench itself printed
+       ``BENCH PASS``
+   * - ``macro-clock``
+     - a copy of ``rtl/pcache.sv`` whose bank 0 gate drops the writes
+       (``make macro-clock-faults``)
+     - ``access with its clock edge gated off`` at 749.062 ns, 76 accesses
+       and 40 edges, run failed (the bench's watchdog also fired)
    * - reset stages
      - the global placement database of run 008, from the RTL before the change for
        DR-14
@@ -233,6 +299,48 @@ which equal those of run 015 on the same layout.
      - pass: 9 draws meet a relock at the second release check and 3 at the
        first (runs 017 and 018); with the ``relock`` case in place of
        ``relock_second`` it read 0 and 0 and failed
+
+The ``macro-clock`` check came after run 018 and has run on the RTL of
+commit d224cce alone, where it passed. Over the twelve bench runs every
+access met a gated edge and every gated edge an access, so the two counts
+are equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - accesses and edges
+   * - ``u_cturn.g_macro[0]`` and ``[1]``
+     - write
+     - 15,776 each
+   * - ``u_cturn.g_macro[0]`` and ``[1]``
+     - read
+     - 6,816 each
+   * - ``u_cturn.g_macro[2]`` and ``[3]``
+     - write
+     - 14,919 each
+   * - ``u_cturn.g_macro[2]`` and ``[3]``
+     - read
+     - 6,168 each
+   * - ``u_pcache.g_bank[0]``
+     - clock
+     - 69,846
+   * - ``u_pcache.g_bank[1]``
+     - clock
+     - 70,210
+   * - ``u_pcache.g_bank[2]``
+     - clock
+     - 64,415
+   * - ``u_pcache.g_bank[3]``
+     - clock
+     - 62,829
+
+In the ``workload`` run alone (7,818 cycles) a bank is clocked in 36.6 to
+36.9 % of cycles, a corner-turn write port in 18.8 to 20.1 % and a read port
+in 3.7 %. The ``workload``, ``registers`` and ``core_reset`` runs on the
+synthesized netlist of the same RTL, with the cell models of the
+``four-state`` check, gave the same counts as on the RTL.
 
 The ``latency`` run spaces the index beats 320 cycles apart, so that later
 triangles of its draw find their vertices valid and the pipeline empty. The

@@ -10,6 +10,9 @@ from pathlib import Path
 
 TIME_LIMIT = 300
 LATENCY = re.compile(r"^LATENCY triangles (\d+) checked (\d+) late (\d+) worst (-?\d+)$", re.M)
+MACRO_CLOCK = re.compile(r"^MACRO CLOCK (.+) accesses (\d+) edges (\d+) faults (\d+)$", re.M)
+MACRO_CLOCK_FAULT = re.compile(r"^.*MACRO CLOCK .+ at \d+.*$", re.M)
+MACRO_PORTS = {"u_write_clock": "write", "u_read_clock": "read", "u_clock": "clock"}
 
 
 def sources(design, replaced, extra, netlist, cells):
@@ -41,6 +44,46 @@ def judge(log, status):
     return None
 
 
+def macro_name(path):
+    macro, monitor = path.strip().removeprefix("mangalore_bin_tb.dut.").rsplit(".", 1)
+    return f"{macro} {MACRO_PORTS.get(monitor, monitor)}"
+
+
+def judge_macro_clocks(log, fault, detail, expected, totals):
+    monitors = MACRO_CLOCK.findall(log)
+    accesses = sum(int(item[1]) for item in monitors)
+    edges = sum(int(item[2]) for item in monitors)
+    detail += f", {accesses} macro accesses, {edges} gated edges"
+    first = MACRO_CLOCK_FAULT.search(log)
+    if first:
+        fault = first.group(0).strip()
+    if len(monitors) != expected:
+        fault = fault or f"{len(monitors)} macro clock monitors reported, {expected} expected"
+    for path, access_count, edge_count, fault_count in monitors:
+        if int(fault_count) or int(access_count) != int(edge_count):
+            fault = fault or f"{macro_name(path)}: {access_count} accesses, {edge_count} edges, {fault_count} faults"
+        total = totals.setdefault(macro_name(path), [0, 0])
+        total[0] += int(access_count)
+        total[1] += int(edge_count)
+    return fault, detail
+
+
+# a port that no run accessed was never judged
+def report_macro_clocks(totals, expected):
+    faulty = 0
+    for name, (accesses, edges) in sorted(totals.items()):
+        print(f"macro clock {name}: {accesses} accesses, {edges} edges")
+        if accesses == 0 or accesses != edges:
+            faulty += 1
+    if len(totals) != expected:
+        print(f"macro clock: FAIL, {len(totals)} macro ports reported, {expected} expected")
+        return 1
+    if faulty:
+        print(f"macro clock: FAIL, {faulty} ports without accesses or with unequal counts")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -50,6 +93,7 @@ def main():
     parser.add_argument("--netlist", help="a netlist in place of the RTL")
     parser.add_argument("--cells", help="folder of the kit's combinational cell models, for a netlist")
     parser.add_argument("--latency", action="store_true", help="judge the latency monitor's counts too")
+    parser.add_argument("--macro-clocks", type=int, help="judge the macro clock monitors, of which every run prints this many")
     parser.add_argument("--figure", help="a FIGURE that every run must print")
     parser.add_argument("--at-least", type=float, help="the least value of --figure")
     args = parser.parse_args()
@@ -72,6 +116,7 @@ def main():
     failures = 0
     totals = [0, 0, 0, -1]
     latency_seen = 0
+    macro_totals = {}
     for plusargs in args.run or design["bench"]["plusargs"]:
         name = run_name(plusargs)
         log_path = out / f"{name}.log"
@@ -99,6 +144,9 @@ def main():
                 if late:
                     fault = fault or f"{late} triangles over the bound"
 
+        if args.macro_clocks:
+            fault, detail = judge_macro_clocks(log, fault, detail, args.macro_clocks, macro_totals)
+
         if args.figure:
             value = re.search(rf"^FIGURE {re.escape(args.figure)} (\S+)$", log, re.M)
             if value is None:
@@ -121,6 +169,8 @@ def main():
         if latency_seen == 0 or totals[1] == 0:
             print("latency: FAIL, no triangle reached the latency assertion with its fast mark")
             failures += 1
+    if args.macro_clocks:
+        failures += report_macro_clocks(macro_totals, args.macro_clocks)
     print(f"bench runs: {failures} failed")
     return 1 if failures else 0
 

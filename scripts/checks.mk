@@ -10,7 +10,7 @@ CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/chains.txt
 CHECKS_CLOCK_DB ?= $(CHECKS_LAYOUT)/6_final.odb
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_COPIES = $(CHECKS_OUT)/cells
-OWN_CHECKS = scan-shift four-state targets latency peak relock clock
+OWN_CHECKS = scan-shift four-state targets latency peak relock macro-clock clock
 
 # the requirement's peak rate
 PEAK_LIMIT ?= 1.0
@@ -18,7 +18,14 @@ PEAK_LIMIT ?= 1.0
 # draws of relock_second that align a relock with the second release check
 RELOCK_LEAST ?= 9
 
-.PHONY: own-checks scan-shift four-state targets latency peak relock clock netlist-cells cells power-groups
+# macro clock ports: a write and a read clock on each corner-turn file, one clock on each cache bank
+MACRO_CLOCK_PORTS = 12
+
+# faults that the macro clock check must catch, each a sed script and the file it changes
+MACRO_CLOCK_FAULTS = gate_open:rtl/cturn.sv access_gated_off:rtl/pcache.sv
+
+.PHONY: own-checks scan-shift four-state targets latency peak relock macro-clock macro-clock-faults clock \
+  netlist-cells cells power-groups
 
 # every check runs, so that one failure hides no other
 own-checks:
@@ -84,6 +91,35 @@ peak:
 relock:
 	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/relock --run "+test=relock_second" \
 	  --extra tests/relock/relock_monitor.sv --figure relocks_second_check --at-least $(RELOCK_LEAST)
+
+# every macro access on a gated clock edge, and no gated edge without one, in every bench run
+macro-clock:
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/macro_clock \
+	  --extra tests/macro_clock/macro_clock_monitor.sv --macro-clocks $(MACRO_CLOCK_PORTS)
+
+# each fault must fail the workload run through the monitor itself, not only through the bench
+macro-clock-faults:
+	@rm -rf $(CHECKS_OUT)/macro_clock_faults
+	@failed=0; \
+	for fault in $(MACRO_CLOCK_FAULTS); do \
+	  name=$${fault%%:*}; file=$${fault#*:}; folder=$(CHECKS_OUT)/macro_clock_faults/$$name; \
+	  mkdir -p $$folder; \
+	  sed -f tests/macro_clock/$$name.sed $$file > $$folder/$$(basename $$file); \
+	  if cmp -s $$file $$folder/$$(basename $$file); then \
+	    echo "$$name: FAIL, tests/macro_clock/$$name.sed changes nothing in $$file"; failed=1; continue; \
+	  fi; \
+	  CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $$folder --run "+test=workload" \
+	    --replace $$file=$$folder/$$(basename $$file) --extra tests/macro_clock/macro_clock_monitor.sv \
+	    --macro-clocks $(MACRO_CLOCK_PORTS) > $$folder/check.log 2>&1; \
+	  status=$$?; \
+	  grep '^run ' $$folder/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^run .*MACRO CLOCK .* at [0-9]' $$folder/check.log; then \
+	    echo "$$name: FAIL, the monitor did not catch the fault"; failed=1; \
+	  else \
+	    echo "$$name: caught"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 targets:
 	@for file in $(CHECKS_FLOORPLAN_DB) $(CHECKS_DB); do \

@@ -37,6 +37,17 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# The macro clock monitor is bound inside the design, which the bench itself may not do, so it
+# runs as a second bench. These runs reach every macro port with steady traffic, with stalls and
+# with a core reset during traffic. The own check runs all twelve.
+[[extra_bench]]
+top = "mangalore_bin_tb"
+files = [
+  "tb/bench_pkg.sv", "tb/axi_memory.sv", "tb/shader_cluster.sv", "tb/port_checker.sv",
+  "tb/rate_counters.sv", "tb/mangalore_bin_tb.sv", "tests/macro_clock/macro_clock_monitor.sv",
+]
+plusargs = ["+test=workload", "+test=backpressure +seed=2", "+test=core_reset +seed=3"]
+
 # scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,1 @@
+s/\.enable      (write_enable),/.enable      (write_enable || macro == 0),/
