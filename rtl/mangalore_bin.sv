@@ -157,6 +157,7 @@ module mangalore_bin #(
   regs u_regs (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .access             (access),
     .access_we          (access_we),
     .access_addr        (access_addr),

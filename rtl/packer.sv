@@ -328,21 +328,32 @@ module packer (
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-      mask_number <= '0;
-    end else begin
-      if (s1_open) begin
-        s1_valid <= pick;
-      end
-      if (frame_start) begin
-        mask_number <= '0;
-      end else if (pick && pick_kind == ITEM_MASK) begin
-        mask_number <= mask_number + 36'd1;
-      end
+    end else if (s1_open) begin
+      s1_valid <= pick;
     end
   end
 
+  // mask count
+  logic mask_clock;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (rst || frame_start || pick && pick_kind == ITEM_MASK),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock) begin
+    if (rst || frame_start) begin
+      mask_number <= '0;
+    end else begin
+      mask_number <= mask_number + 36'd1;
+    end
+  end
+
+  // the stage registers load only with a beat, since nothing reads them while their valid is low
   always_ff @(posedge clk) begin
-    if (s1_open) begin
+    if (pick) begin
       s1_kind <= pick_kind;
       s1_bin <= {slot_group[emit_slot], pick_lane};
       s1_data <= pick_kind == ITEM_MASK ? {slot_words[emit_slot][1], slot_words[emit_slot][0]} : {bin_word, bin_word};
@@ -359,7 +370,7 @@ module packer (
   end
 
   always_ff @(posedge clk) begin
-    if (!s2_valid || s2_move) begin
+    if ((!s2_valid || s2_move) && s1_valid) begin
       s2_kind <= s1_kind;
       s2_bin <= s1_bin;
       s2_data <= s1_data;
@@ -471,7 +482,16 @@ module packer (
   end
 
   // a response beyond the writes issued is not counted, to avoid a wrapped count that never drains
-  always_ff @(posedge clk) begin
+  logic outstanding_clock;
+
+  clock_gate u_outstanding_gate (
+    .clk         (clk),
+    .enable      (rst || push || response),
+    .test_enable (scan_en),
+    .gated_clk   (outstanding_clock)
+  );
+
+  always_ff @(posedge outstanding_clock) begin
     if (rst) begin
       outstanding <= '0;
     end else if (push && !(response && outstanding != '0)) begin

@@ -1,6 +1,7 @@
 module regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        access,
   input  logic        access_we,
@@ -75,9 +76,36 @@ module regs (
 
   assign write = access && access_we;
 
+  // clock gates
+  // synthesis infers no gate on an enable that the reset reaches, so these are placed by hand
+  logic config_clock;
+  logic frame_clock;
+  logic count_clock;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (rst || write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clock)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (rst || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clock)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst || frame_start || frame_done || triangle_placed),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
   // configuration registers
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clock) begin
     if (rst) begin
       front_cw <= 1'b0;
       grid_w_code <= 4'd0;
@@ -173,8 +201,6 @@ module regs (
       axi_error <= 1'b0;
       bad_descriptor <= 1'b0;
       protocol_error <= 1'b0;
-      frame_count <= 32'd0;
-      triangle_count <= 32'd0;
     end else begin
       if (frame_start) begin
         frame_active <= 1'b1;
@@ -187,7 +213,14 @@ module regs (
       axi_error <= (axi_error && !frame_start) || set_axi_error;
       bad_descriptor <= (bad_descriptor && !frame_start) || set_bad_descriptor;
       protocol_error <= (protocol_error && !frame_start) || set_protocol_error;
+    end
+  end
 
+  always_ff @(posedge count_clock) begin
+    if (rst) begin
+      frame_count <= 32'd0;
+      triangle_count <= 32'd0;
+    end else begin
       if (frame_done) begin
         frame_count <= frame_count + 32'd1;
       end
@@ -227,7 +260,7 @@ module regs (
 
   assign grid_h_effective = (grid_h > height_limit) ? height_limit : grid_h;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (rst) begin
       frame_front_cw <= 1'b0;
       frame_grid_w <= 5'd1;

@@ -213,26 +213,29 @@ module xform (
     end
   end
 
+  // Each stage loads and steps only while it holds a position, so that its registers hold
+  // between positions. No stage reads what an empty stage holds.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (phase) begin
-        stage_position[0] <= decoded;
-        stage_remainder[0] <= 24'h800000;
-        stage_quotient[0] <= 24'd0;
-        stage_divisor[0] <= input_w[22:0];
-        stage_divisor3[0] <= divisor3;
-        for (int s = 1; s < 4; s++) begin
-          stage_position[s] <= stage_position[s-1];
-          stage_remainder[s] <= step_remainder[s-1];
-          stage_quotient[s] <= step_quotient[s-1];
-          stage_divisor[s] <= stage_divisor[s-1];
-          stage_divisor3[s] <= stage_divisor3[s-1];
-        end
-      end else begin
-        for (int s = 0; s < 4; s++) begin
-          stage_remainder[s] <= step_remainder[s];
-          stage_quotient[s] <= step_quotient[s];
-        end
+    if (advance && phase && input_full) begin
+      stage_position[0] <= decoded;
+      stage_remainder[0] <= 24'h800000;
+      stage_quotient[0] <= 24'd0;
+      stage_divisor[0] <= input_w[22:0];
+      stage_divisor3[0] <= divisor3;
+    end else if (advance && !phase && stage_valid[0]) begin
+      stage_remainder[0] <= step_remainder[0];
+      stage_quotient[0] <= step_quotient[0];
+    end
+    for (int s = 1; s < 4; s++) begin
+      if (advance && phase && stage_valid[s-1]) begin
+        stage_position[s] <= stage_position[s-1];
+        stage_remainder[s] <= step_remainder[s-1];
+        stage_quotient[s] <= step_quotient[s-1];
+        stage_divisor[s] <= stage_divisor[s-1];
+        stage_divisor3[s] <= stage_divisor3[s-1];
+      end else if (advance && !phase && stage_valid[s]) begin
+        stage_remainder[s] <= step_remainder[s];
+        stage_quotient[s] <= step_quotient[s];
       end
     end
   end
@@ -263,7 +266,7 @@ module xform (
   // post_axis holds x in the first cycle of a slot and y in the second
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (phase) begin
+      if (phase && stage_valid[3]) begin
         post_tag <= stage_position[3].tag;
         post_unsnappable <= stage_position[3].unsnappable;
         post_w_not_positive <= stage_position[3].w_not_positive;
@@ -274,7 +277,7 @@ module xform (
         end else begin
           post_reciprocal <= {1'b0, step_quotient[3]};
         end
-      end else begin
+      end else if (!phase && post_valid) begin
         post_axis <= post_y;
       end
     end
@@ -293,7 +296,7 @@ module xform (
   assign significand = {1'b1, post_axis.fraction};
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && post_valid) begin
       m1_item.tag <= post_tag;
       m1_item.unsnappable <= post_unsnappable;
       m1_item.w_not_positive <= post_w_not_positive;
@@ -313,7 +316,7 @@ module xform (
   logic [17:0] m2_magnitude;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && m1_valid) begin
       m2_item <= m1_item;
       m2_shift <= m1_shift;
       m2_magnitude <= m1_scale[17] ? -m1_scale : m1_scale;
@@ -330,7 +333,7 @@ module xform (
   logic [32:0] m3_high;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && m2_valid) begin
       m3_item <= m2_item;
       m3_shift <= m2_shift;
       m3_low <= m2_quotient * m2_magnitude[8:0];
@@ -344,7 +347,7 @@ module xform (
   logic [41:0] m4_product;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && m3_valid) begin
       m4_item <= m3_item;
       m4_shift <= m3_shift;
       m4_product <= {m3_high, 9'd0} + {9'd0, m3_low};
@@ -367,7 +370,7 @@ module xform (
   assign below_guard = ~(42'h3ffffffffff << (m4_shift - 6'd1));
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && m4_valid) begin
       m5_item <= m4_item;
       m5_bias <= m4_item.axis_y ? frame_bias_y : frame_bias_x;
       m5_magnitude <= aligned[18:1];
