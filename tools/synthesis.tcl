@@ -52,6 +52,15 @@ if {[llength $kit_cells]} {
   flow_warning "no kit cell found in the wrappers"
 }
 
+# clock gates on register enables
+# Sets under four bits keep their multiplexers, and no gate goes behind a gate of the RTL. The
+# workload holds the enables of the configuration clock's registers and of bintest's window
+# outputs high in most cycles, so these are left out. No gate is inferred where the core reset
+# is a term of the enable: rst comes from the asynchronous rst_n through the scan bypass of its
+# synchroniser, and synthesis gates no enable that such an input reaches.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates \
+  -except {u_reg_port/* u_bintest/win_*}
+
 synthesize -stages $out/stages
 
 # reports
