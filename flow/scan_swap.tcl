@@ -52,6 +52,39 @@ foreach inst [$block getInsts] {
 
 puts "scan swap: $swapped flops swapped, $inverted with an output inverter"
 
+# test enables of the clock gates
+# Synthesis ties low the test enable of every gate that it infers. Each such pin joins scan_en,
+# so that shift clocks every flop.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gates 0
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net eq "NULL" || ![tied_low $net]} {
+    error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+puts "scan swap: $joined of $gates clock gates had a tied-low test enable and now take scan_en"
+
 # only the reset synchronisers, whose flops have an asynchronous reset, stay out of the chains
 foreach flop $kept {
   lassign $flop name master_name
