@@ -116,7 +116,7 @@ ifeq ($(MUTANT_TOP),$(TOP))
 	$(MAKE) -o $(MUTANT_OUT)/synth/$(TOP).v equivalence SYNTH_OUT=$(MUTANT_OUT)/synth EQUIV_OUT=$(MUTANT_OUT)/equivalence
 else
 	mkdir -p $(MUTANT_OUT)
-	echo "create_clock -name clk -period 0.9375 [get_ports clk]" > $(MUTANT_OUT)/unit.sdc
+	echo "create_clock -name clk -period 937.5 [get_ports clk]" > $(MUTANT_OUT)/unit.sdc
 	$(MAKE) synth TOP=$(MUTANT_TOP) SYNTH_OUT=$(MUTANT_OUT)/synth SYNTH_SDC=$(MUTANT_OUT)/unit.sdc RTL_FILES="$(MUTANT_RTL)"
 	$(MAKE) -o $(MUTANT_OUT)/synth/$(MUTANT_TOP).v equivalence TOP=$(MUTANT_TOP) SYNTH_OUT=$(MUTANT_OUT)/synth \
 		EQUIV_OUT=$(MUTANT_OUT)/equivalence EQUIV_PORTS_REMOVED= EQUIV_JOB=tools/unit_equivalence.yaml
@@ -143,10 +143,10 @@ equivalence-units:
 	  fi; \
 	  out=$(UNIT_OUT)/$$unit; job=tools/unit_equivalence.yaml; \
 	  mkdir -p $$out; \
-	  echo "create_clock -name clk -period 0.9375 [get_ports clk]" > $$out/unit.sdc; \
+	  echo "create_clock -name clk -period 937.5 [get_ports clk]" > $$out/unit.sdc; \
 	  if [ $$unit = reg_port ]; then \
 	    job=tools/unit_equivalence_cfg.yaml; \
-	    echo "create_clock -name cfg_clk -period 5.0 [get_ports cfg_clk]" >> $$out/unit.sdc; \
+	    echo "create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]" >> $$out/unit.sdc; \
 	  fi; \
 	  if $(MAKE) --no-print-directory synth TOP=$$unit SYNTH_OUT=$$out/synth SYNTH_SDC=$$out/unit.sdc \
 	      RTL_FILES="$(UNIT_SOURCES)" > $$out/synth.log 2>&1 \
