@@ -44,7 +44,7 @@ $(eval $(call layout_stage,1_floorplan,flow/pdn.tcl flow/kit.tcl $(LAYOUT)/1_3_p
 $(eval $(call layout_stage,2_1_global_place,flow/global_place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/1_floorplan.odb,global_place))
 $(eval $(call layout_stage,2_2_scan_stitch,flow/scan_stitch.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_1_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,2_place,flow/place.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(LAYOUT)/2_2_scan_stitch.odb,place))
-$(eval $(call layout_stage,3_cts,flow/cts.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/2_place.odb,cts))
+$(eval $(call layout_stage,3_cts,flow/cts.tcl flow/scan_restitch.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/2_place.odb,cts))
 $(eval $(call layout_stage,4_route,flow/route.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/3_cts.odb,route))
 $(eval $(call layout_stage,5_eco,flow/eco.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/4_route.odb,eco,^eco:))
 $(eval $(call layout_stage,6_final,flow/finish.tcl flow/kit.tcl flow/design_checks.tcl $(SDC) $(SHIFT_SDC) $(LAYOUT)/5_eco.odb,finish))
