@@ -216,6 +216,9 @@ judge routing_layers [expr {$lowest >= 1 && $highest == 7}] \
 # scan chains: 16 of equal length, every scan flop once, wired as listed
 if {$stage eq "placed"} {
   set chains_file [file join [file dirname $::env(CHECK_DB)] chains.txt]
+  if {[info exists ::env(CHECK_CHAINS)]} {
+    set chains_file $::env(CHECK_CHAINS)
+  }
   set length {}
   set listed {}
   set wiring_faults 0

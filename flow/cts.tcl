@@ -83,10 +83,19 @@ set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 add_shift_mode $::env(LAYOUT_SHIFT_SDC)
 
+# The chains are stitched again in the order of the tree, so that a hop's two flops hang on one
+# leaf wherever possible and hold sees neither skew nor derate on branches they do not share.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# Chains now begin and end wherever the tree puts them, so the wires to their north-edge
+# scan ports can be long. Repair buffers them before hold is judged.
+estimate_parasitics -placement
+repair_design
+
 # hold in both modes at both corners, then setup. The margin covers the few ps that hold
 # reads worse once the block is timed flat inside the GPU top.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -hold_missed_only
 repair_timing -setup
 detailed_placement
 check_placement -verbose

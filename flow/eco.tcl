@@ -55,8 +55,9 @@ lassign [take_snapshot] cells_before pins_before
 # Detours of the detailed route take part of the hold margin at the fast corner, so slews,
 # setup and hold are repaired again on extracted wires. Sign-off read hold 0.6 ps below this
 # stage and setup 8 ps above it (run 012), so hold keeps 2 ps more than the earlier stages and
-# setup 25 ps. Repair runs only where a margin is missed, because hold repair also pads
-# endpoints that meet it (1,555 buffers on the baseline of run 010, with no gain).
+# setup 25 ps. Repair runs only where a margin is missed, and hold repair leaves alone the
+# endpoints that meet it, which it would otherwise pad (1,555 buffers on the baseline of run 010
+# and 820 on a trial of the restitched chains, with no gain).
 set hold_margin 14
 set setup_margin 25
 global_route -start_incremental
@@ -70,7 +71,7 @@ if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_before < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Cells that repair left alone are locked while the new and resized ones are legalised.

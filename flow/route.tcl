@@ -26,7 +26,7 @@ route_globally -congestion_report_file $layout/4_route_congestion.rpt
 # timing on the global routes
 estimate_parasitics -global_routing
 report_corner_slacks global_route
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -hold_missed_only
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,8 @@ CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/6_final.odb) $(CHECKS_LAYOU
 CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/6_final.v) $(CHECKS_LAYOUT)/2_place.v)
 CHECKS_SYNTH_NETLIST ?= $(BUILD)/synth/mangalore_bin.v
 CHECKS_FLOORPLAN_DB ?= $(CHECKS_LAYOUT)/1_floorplan.odb
-CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/chains.txt
+# the chains are stitched again after the clock tree, so a routed database has chains of its own
+CHECKS_CHAINS ?= $(if $(findstring 2_place,$(CHECKS_DB)),$(CHECKS_LAYOUT)/chains.txt,$(CHECKS_LAYOUT)/3_cts_chains.txt)
 CHECKS_CLOCK_DB ?= $(CHECKS_LAYOUT)/6_final.odb
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_COPIES = $(CHECKS_OUT)/cells
@@ -130,7 +131,7 @@ targets:
 	CHECK_STAGE=floorplan CHECK_DB=$(abspath $(CHECKS_FLOORPLAN_DB)) $(PNR) flow/check_placed.tcl \
 	  > $(CHECKS_OUT)/targets/floorplan.log 2>&1 || failed=1; \
 	grep -E '^check (aspect|utilization|summary)' $(CHECKS_OUT)/targets/floorplan.log; \
-	CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECKS_DB)) $(PNR) flow/check_placed.tcl \
+	CHECK_STAGE=placed CHECK_DB=$(abspath $(CHECKS_DB)) CHECK_CHAINS=$(abspath $(CHECKS_CHAINS)) $(PNR) flow/check_placed.tcl \
 	  > $(CHECKS_OUT)/targets/layout.log 2>&1 || failed=1; \
 	grep -E '^check (aspect|chain_|summary)' $(CHECKS_OUT)/targets/layout.log; \
 	TARGETS_DB=$(abspath $(CHECKS_DB)) $(PNR) scripts/targets.tcl > $(CHECKS_OUT)/targets/flavours.log 2>&1 || failed=1; \
