@@ -404,6 +404,45 @@ when a flop is reached by no clock port or has no activity, when a macro has
 no estimate, or when the table with the estimates misses ``power_mw`` by more
 than 0.005 mW.
 
+Current per supply pin
+----------------------
+
+``make pin-currents`` gives the current that enters the grid through each
+M9 pin of ``VDD`` and leaves it through each of ``VSS``. It sets no limit on
+any pin and is not one of the own checks. It reads the static drop analysis
+of the sign-off run named by ``POWER_SIGNOFF`` and writes its report to
+``$(CHECKS_OUT)/pin_currents/report.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - used for
+   * - ``ir/NET.tcl``
+     - the source rectangles (the 45 pins, in nm) and the supply voltage
+   * - ``ir/NET.current.csv``
+     - the current of every resistor of the extracted grid
+   * - ``ir/NET.log``
+     - the number of resistors, against which the rows are counted
+   * - ``report.json``
+     - ``power_mw``
+
+The analysis holds every M9 node inside a pin at the supply, so almost no
+current flows along a strap (0.03 uA in all on ``VDD`` in run 018). A pin's
+current is therefore the sum of its M8 to M9 vias. Pins are numbered from
+west to east.
+
+The analysis loads the grid with ``power_mw``, and the via sum must agree
+with ``power_mw`` over the supply voltage. The target fails when a file is
+missing, when a line of the CSV cannot be read or does not end, when the CSV
+and the log differ in the number of resistors, when a pin meets no via, or
+when a net's sum misses ``power_mw`` over the supply by more than 10 %. In
+run 018 both sums agreed to within 0.001 %.
+
+The split between pins is that of an ideal supply on every pin. The
+resistance of the top's grid will spread it more evenly, which is not
+measured here.
+
 Checks of the sign-off command
 ------------------------------
 

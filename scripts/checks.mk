@@ -26,7 +26,7 @@ MACRO_CLOCK_PORTS = 12
 MACRO_CLOCK_FAULTS = gate_open:rtl/cturn.sv access_gated_off:rtl/pcache.sv
 
 .PHONY: own-checks scan-shift four-state targets latency peak relock macro-clock macro-clock-faults clock \
-  netlist-cells cells power-groups
+  netlist-cells cells power-groups pin-currents
 
 # every check runs, so that one failure hides no other
 own-checks:
@@ -181,3 +181,8 @@ power-groups:
 	@mkdir -p $(CHECKS_OUT)/power_groups
 	set -o pipefail; python3 scripts/power_groups.py $(POWER_SIGNOFF) --limits signoff/$(TOP).limits.toml \
 	  $(addprefix --clock ,$(POWER_CLOCKS)) | tee $(CHECKS_OUT)/power_groups/report.txt
+
+# current through each M9 supply pin from the drop analysis of the same run, a report with no limit
+pin-currents:
+	@mkdir -p $(CHECKS_OUT)/pin_currents
+	set -o pipefail; python3 scripts/pin_currents.py $(POWER_SIGNOFF) | tee $(CHECKS_OUT)/pin_currents/report.txt

@@ -89,6 +89,7 @@ Open or not judged:
 | `make release` | `make signoff`, then the sign-off command's release bars and `make handoff` on the same build |
 | `make cells` | cells by kind after synthesis and in the final layout |
 | `make power-groups` | the power of a whole sign-off run by cell group and by unit, with free-running and gated flops apart (Verification, section Power by group) |
+| `make pin-currents` | the current through each M9 supply pin of `VDD` and `VSS` from the static drop analysis of a whole sign-off run (Verification, section Current per supply pin) |
 
 ## Hand-off files
 
