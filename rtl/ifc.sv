@@ -956,60 +956,23 @@ module ifc (
     end
   end
 
-  // One clock gate for each row of four slots, opened by a clear or by any update that names
-  // the row. Synthesis infers no gate on an enable that the reset reaches, and a gate for each
-  // slot would serve two flops only.
-  logic slot_clear;
-
-  assign slot_clear = rst || boundary_clear;
-
-  for (genvar row = 0; row < 256; row++) begin : g_slot_row
-    logic            row_write;
-    logic            row_clock;
-    logic [3:0][1:0] state;
-    logic [3:0][1:0] state_next;
-
-    always_comb begin
-      row_write = slot_clear
-                  || return_lock && return_lock_slot[9:2] == 8'(row)
-                  || release_do && release_done_slot[9:2] == 8'(row)
-                  || release_second_do && release_second_slot[9:2] == 8'(row);
-      for (int b = 0; b < 4; b++) begin
-        if (lookup_update[b] && lookup_update_row[b] == 8'(row)) begin
-          row_write = 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst || boundary_clear) begin
+      for (int s = 0; s < 1024; s++) begin
+        slot_state[s] <= STATE_INVALID;
+      end
+    end else begin
+      for (int s = 0; s < 1024; s++) begin
+        if (lookup_update[s % 4] && lookup_update_row[s % 4] == 8'(s / 4)) begin
+          slot_state[s] <= lookup_update_state[s % 4];
+        end else if (return_lock && return_lock_slot == 10'(s)) begin
+          slot_state[s] <= STATE_LOCKED;
+        end else if ((release_do && release_done_slot == 10'(s) || release_second_do && release_second_slot == 10'(s))
+                     && slot_state[s] == STATE_LOCKED) begin
+          slot_state[s] <= STATE_VALID;
         end
       end
     end
-
-    always_comb begin
-      for (int b = 0; b < 4; b++) begin
-        state_next[b] = state[b];
-        if (slot_clear) begin
-          state_next[b] = STATE_INVALID;
-        end else if (lookup_update[b] && lookup_update_row[b] == 8'(row)) begin
-          state_next[b] = lookup_update_state[b];
-        end else if (return_lock && return_lock_slot == 10'(4 * row + b)) begin
-          state_next[b] = STATE_LOCKED;
-        end else if ((release_do && release_done_slot == 10'(4 * row + b)
-                      || release_second_do && release_second_slot == 10'(4 * row + b))
-                     && state[b] == STATE_LOCKED) begin
-          state_next[b] = STATE_VALID;
-        end
-      end
-    end
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (row_write),
-      .test_enable (scan_en),
-      .gated_clk   (row_clock)
-    );
-
-    always_ff @(posedge row_clock) begin
-      state <= state_next;
-    end
-
-    assign slot_state[4 * row +: 4] = state;
   end
 
   // overflow entries
