@@ -46,10 +46,14 @@ signoff: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# the release: the whole sign-off and the own checks, then the release bars and the hand-off
-# files on the same build
-release: signoff
-	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
+# the release: one whole sign-off run under the release bars, in which every check runs and
+# nothing may be open, renewing runs/signoff.csv; then the own checks and the hand-off files on
+# the same build. A second whole run would repeat every check for another 100 minutes.
+release: gds
+	status=0; \
+	signoff run $(CONFIG) --release --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) own-checks || status=1; \
+	test $$status -eq 0
 	$(MAKE) handoff
 
 clean:

@@ -54,12 +54,12 @@ lassign [take_snapshot] cells_before pins_before
 
 # Detours of the detailed route take part of the hold margin at the fast corner, so slews,
 # setup and hold are repaired again on extracted wires. Sign-off read hold 0.6 ps below this
-# stage and setup 5 to 8 ps above it (runs 012 and 018), so hold keeps 2 ps more than the
-# earlier stages, and setup keeps 31 ps to hold release 1.0's +35.8 ps. Repair runs only where
-# a margin is missed, and hold repair leaves alone the endpoints that meet it, which it would
-# otherwise pad (1,555 buffers on the baseline of run 010 and 820 on a trial of the
-# restitched chains, with no gain).
-set hold_margin 14
+# stage and setup 5 to 8 ps above it (runs 012 and 018), and hold repair stops up to 0.3 ps
+# short of its margin, so hold keeps 15 ps and setup 31 ps, to hold release 1.0's +13.6 ps and
+# +35.8 ps. Repair runs only where a margin is missed, and hold repair leaves alone the
+# endpoints that meet it, which it would otherwise pad (1,555 buffers on the baseline of run
+# 010 and 820 on a trial of the restitched chains, with no gain).
+set hold_margin 15
 set setup_margin 31
 global_route -start_incremental
 repair_design
