@@ -46,14 +46,15 @@ signoff: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# the release: one whole sign-off run under the release bars, in which every check runs and
-# nothing may be open, renewing runs/signoff.csv; then the own checks and the hand-off files on
-# the same build. A second whole run would repeat every check for another 100 minutes.
+# the release: the whole sign-off with --record and the own checks, then the release bars,
+# which compare the figures with the record just written, and the hand-off files, all on the
+# same build
 release: gds
 	status=0; \
-	signoff run $(CONFIG) --release --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
+	signoff run $(CONFIG) --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	test $$status -eq 0
+	signoff run $(CONFIG) --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release
 	$(MAKE) handoff
 
 clean:

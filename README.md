@@ -86,7 +86,7 @@ Open or not judged:
 | `make views-check` | the abstract and the timing models read into a small top, timed at SS and FF against the block's own boundary timing |
 | `make model` | the protocol models of the position cache (outside CI, about three minutes) |
 | `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make release` | the layout rebuilt to GDS, one whole sign-off run under the release bars that renews `runs/signoff.csv`, the own checks and `make handoff` on the same build |
+| `make release` | the layout rebuilt to GDS, the whole sign-off run with `--record` (renewing `runs/signoff.csv`) and the own checks, then the release bars and `make handoff` on the same build |
 | `make cells` | cells by kind after synthesis and in the final layout |
 | `make power-groups` | the power of a whole sign-off run by cell group and by unit, with free-running and gated flops apart (Verification, section Power by group) |
 | `make pin-currents` | the current through each M9 supply pin of `VDD` and `VSS` from the static drop analysis of a whole sign-off run (Verification, section Current per supply pin) |
