@@ -387,6 +387,155 @@ layout because they are swapped for their scan twins. Fill cells (628,470,
 17,782.0 um2) are left out, and 7,076 of the hold buffers end at a scan
 input.
 
+Scan hops before hold repair
+---------------------------
+
+Hold buffers were counted in run 018's final database by
+``scripts/scan_hops.tcl``, which takes the repair's ``hold`` buffers and
+counts one on a scan hop when it lies on the buffer path into a scan input and
+drives nothing else: 7,857 in all, 7,076 on scan hops, 779 on functional
+paths and 2 on both.
+
+To see the hops before repair, the clock tree stage was run again from run
+018's placed database up to its hold repair. The tree came out as run 018's.
+The slacks are those of shift mode at the fast corner on estimated wires,
+over the 21,275 hops from flip-flop to flip-flop (``scripts/scan_hops.py``).
+The timer removes the common clock pessimism on these paths, so only the
+branches that the two flip-flops don't share cost slack.
+
+.. list-table:: Hop hold slack before repair, run 018's tree (ps)
+   :header-rows: 1
+
+   * - hops
+     - count
+     - skew
+     - derate
+     - clock to output
+     - scan input hold
+     - slack
+   * - same leaf buffer
+     - 7,937
+     - 0.3
+     - 0.2
+     - 43.7
+     - 5.9
+     - 28.2
+   * - different leaf buffers
+     - 13,338
+     - 4.0
+     - 5.3
+     - 42.2
+     - 6.2
+     - 17.3
+   * - under the 12 ps margin
+     - 3,249
+     - 6.4
+     - 7.0
+     - 39.1
+     - 7.0
+     - 8.9
+
+The uncertainty is 10 ps on every hop. The chains are stitched by location
+after global placement, so 62.7 % of the hops join flip-flops on different
+leaves of the tree, and 3,183 of the 3,249 hops under the margin are of that
+kind. Their skew and the derate on their unshared branches, 13.4 ps on
+average, take the slack under the margin. The worst hop,
+``u_setup.cycle2_x[0][2]`` to ``cycle3_product[0][5]``, joins two clock gates
+of ``u_setup`` that share only a third-level tree buffer (skew 5.1 ps, derate
+8.8 ps, clock to output 24.5 ps of an SLVT flop), for -7.1 ps.
+
+Placement repair buffers
+------------------------
+
+Run 018's final layout holds 7,114 repair buffers. Most of them do not come
+from the placement stage's own repair: the timing-driven global placement
+keeps the buffers of its internal repair, made while the cells are only half
+spread (overflow about 0.3). To read their reasons, the same placement was
+stopped at that overflow in a scratch script and checked with
+``report_check_types -violators``. Neither Liberty nor the constraints set a
+fanout limit, and no wire length limit is given, so slew and capacitance are
+the only reasons that repair reports. The table splits them by the loads and
+spread of the driver's tree (``scripts/buffer_trees.tcl`` and
+``scripts/buffer_trees.py``). "No limit" means a buffer that broke no limit:
+the placer's own timing buffers, repair's margin for routing and its tie
+copies.
+
+.. list-table:: Buffers and inverters added at placement, run 018
+   :header-rows: 1
+
+   * - step
+     - added
+     - removed
+     - reason
+   * - global placement, its internal repair
+     - 7,159
+     - 842 of synthesis
+     - ``scan_en`` 945; capacitance 1,136 (1,134 on trees of 64 or more
+       loads); slew 1,423 (982 on 64 or more loads, 268 on 16 to 63, 154 on
+       fewer loads spread 60 um or more, 19 short); no limit 2,897 on 2,136
+       drivers
+   * - ``buffer_ports``
+     - 739
+     -
+     - ports
+   * - ``repair_design``
+     - 31
+     -
+     - slew 8, no limit 23
+   * - ``repair_timing -setup``
+     - 1,408
+     - 1,701
+     - setup
+
+.. list-table:: Largest buffer trees, run 018
+   :header-rows: 1
+
+   * - driver
+     - loads
+     - spread (um)
+     - after global placement
+     - final
+   * - ``scan_en`` port
+     - 21,540
+     - 410
+     - 945
+     - 1,197
+   * - ``u_ifc._51199_`` (an OA21 that setup repair rebuilt)
+     - 2,647
+     - 181
+     - 177
+     - 184
+   * - ``u_cturn.flush_next``
+     - 2,087
+     - 167
+     - 122
+     - 135
+   * - ``u_xform.stall``
+     - 1,187
+     - 110
+     - 46
+     - 49
+   * - ``u_core_reset.u_bypass`` (the core reset)
+     - 491
+     - 351
+     - 44
+     - 52
+   * - the 20 bits of ``u_ifc.release_slot``
+     - about 400 each
+     - 133 to 168
+     - 427
+     - 445
+
+The causes fall into three kinds. Settings: the placer keeps a repair made at
+a rough placement, and the ``scan_en`` tree, built by generic repair into a
+chain up to 15 levels deep, is buffered again by every setup repair although
+case analysis holds it. Drivers: 461 ``SDFHx1`` flops got exactly one buffer
+each, 386 of them for repair's routing margin alone. Distance: about 82
+buffers sit on nets of fewer than 16 loads spread 60 um or more, 57 of them on
+``u_pcache.write_position``, whose six loads lie in the north and south bank
+rows that the floorplan fixes. Port nets carry only two or three repair
+buffers beyond their port buffers, so the pins are not a cause.
+
 Seen to fail
 ------------
 
