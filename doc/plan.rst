@@ -214,18 +214,29 @@ synchroniser have an asynchronous reset and no scan twin in the kit, so they
 are not on a chain. Their two plain flip-flops are, and test mode bypasses the
 whole synchroniser.
 
-Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with
-the test enable on ``scan_en``. Each wide register bank with one enable has
-its own gate: index buffer beats, queue entries, overflow entries, column
-buffers, write pointers and the pipeline stages of setup.
+Clock gates are the kit's ICG cells with the test enable on ``scan_en``. The
+RTL places them behind the ``clock_gate`` wrapper for each wide register bank
+with one enable (index buffer beats, queue entries, overflow entries, column
+buffers, write pointers, the pipeline stages of setup and the configuration
+registers) and for each macro clock. A corner-turn file's read and write
+clocks and a cache bank's clock pass only in the cycles that access the
+macro. Synthesis gates every other set of four or more register bits that
+share an enable. The slot states of the position cache stay on the
+free-running clock, because their enable holds the core reset and gates in
+the RTL slowed its simulation ninefold (run 020).
 
 Scan
 ----
 
-Every flip-flop but the four asynchronously cleared ones of the reset synchronisers is swapped for its
-scan twin after the floorplan, and the flip-flops are stitched by location
-after the first global placement into 16 chains whose lengths differ by at
-most one. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
+Every flip-flop but the four asynchronously cleared ones of the reset
+synchronisers is swapped for its scan twin after the floorplan. The
+flip-flops are stitched by location after the first global placement into 16
+chains whose lengths differ by at most one, and stitched again once the clock
+tree is built: leaf by leaf in the order of the tree, and by nearest neighbour
+within a leaf. A hop whose two flip-flops hang on one leaf buffer sees neither
+skew nor derate on branches that they don't share, so its hold check needs no
+buffer (run 020). No chain ends on the first stage of a synchroniser. Shift
+runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
 
 Power grid
 ----------

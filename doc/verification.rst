@@ -24,7 +24,8 @@ Own checks
      - reads
      - passes when
    * - ``scan-shift``
-     - the final netlist (``6_final.v``, else ``2_place.v``) and ``chains.txt``
+     - the final netlist (``6_final.v``) with ``3_cts_chains.txt``, else
+       ``2_place.v`` with ``chains.txt``
      - every chain returns a 64-bit pattern at ``scan_out[i]`` exactly its
        length after ``scan_in[i]``, with the derived polarity and no unknown bit
    * - ``four-state``
@@ -66,7 +67,9 @@ Scan shift
 shifts at 100 MHz (10 ns) through all 16 chains at once. Each chain gets
 alternating bits with a marker of three ones at a place of its own, because a
 plain alternating pattern shifted by one place looks the same as an inverted
-one. Its length comes from ``chains.txt``. ``scripts/scan_chains.py`` derives
+one. Its length comes from the chains file, ``3_cts_chains.txt`` for a
+routed database, whose chains are stitched again after the clock tree, and
+``chains.txt`` for the placed one. ``scripts/scan_chains.py`` derives
 the polarity by walking the netlist from ``scan_in[i]`` to ``scan_out[i]``: a
 chain inverts once for every flip-flop, since ``SDFH`` has only ``QN``, and
 once for every inverter that timing repair placed on the scan path.

@@ -210,6 +210,16 @@ um2.
      -
      -
      - ``019-baseline.rst``
+   * - 020
+     - d224cce to 4dd191b
+     - layouts to GDS of the power and area changes (flow's final report)
+     - +32.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 16,236
+     - ``020-power-recovery.rst``
 
 ``signoff.csv`` holds the main figures of run 015 and was written by the
 sign-off command's ``--record`` option, against which later whole runs are
@@ -222,9 +232,12 @@ record check passed 20 of 20 against ``signoff.csv``.
 CI time
 -------
 
-``make ci`` ran in a fresh clone of commit d8584f4 with an empty HOME, through
-``.ci/run``, in 15 min 22 s, of which the steps took 914 s. The function
-checks run beside the flow, so the time is that of the slower lane.
+``make ci`` ran in a fresh clone of commit fca6177 with an empty HOME,
+through ``.ci/run``, in 18 min 21 s (1,101 s), of which the steps took
+1,095 s. It ran beside the release run's whole sign-off (run 021), with the
+machine's load between 12 and 27 on 15 cores, so the figure is high by an
+amount that was not measured. The function checks run beside the flow, so
+the time is that of the slower lane.
 
 .. list-table::
    :header-rows: 1
@@ -234,31 +247,30 @@ checks run beside the flow, so the time is that of the slower lane.
      - seconds
    * - function checks
      - model tests
-     - 3
+     - 2
    * -
      - cases up to date
-     - 13
+     - 9
    * -
-     - bench, coverage and mutants
-     - 652
+     - bench, coverage and mutants, with the macro clock monitor's second
+       bench
+     - 1,084
    * - flow
      - synthesis
-     - 49
+     - 65
    * -
      - placement with its checks
-     - 129
+     - 123
    * -
      - equivalence of the placed netlist
-     - 62
+     - 71
    * -
      - early sign-off checks
-     - 674
+     - 794
 
-The slowest step is the early sign-off check of the placed design, and the
-flow lane (914 s) sets the time. The bench lane took 668 s.
+The bench lane (1,095 s) sets the time, and the flow lane took 1,053 s.
 
-The same measurement at commit 83976c4, after the peak fix and the new
-cases, took 14 min 15 s, of which the steps took 844 s. The bench with
-coverage and mutants was then the slowest step (757 s), beside a flow lane of
-844 s (synthesis 69 s, placement 161 s, equivalence 74 s, early checks
-540 s).
+Earlier measurements: commit d8584f4 took 15 min 22 s
+(steps 914 s, the early checks the slowest at 674 s), and commit 83976c4
+14 min 15 s (steps 844 s, the bench with coverage and mutants the slowest at
+757 s).
