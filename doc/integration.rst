@@ -127,15 +127,16 @@ arrival at each sink, on extracted wires, so the derates cancel.
      - skew (ps)
      - mean (ps)
    * - SS, 0.63 V, 100 C
-     - 258.8 to 273.9
-     - 15.1
-     - 267.2
+     - 265.6 to 284.6
+     - 19.0
+     - 276.2
    * - FF, 0.77 V, 0 C
-     - 162.8 to 179.1
-     - 16.3
-     - 171.8
+     - 164.1 to 184.0
+     - 20.0
+     - 175.5
 
-The figures are of run 018 (``make clock``). The mean is over the 21,219
+The figures are of run 021, release 1.1 (``make clock``). The macro clock
+pins hang behind their clock gates and arrive within the registers' spread. The mean is over the 21,219
 register and 12 macro clock pins of ``clk``.
 
 The limits of the specification are 350 ps of insertion delay and 80 ps of
@@ -259,10 +260,10 @@ differ by at most one flip-flop. The clock gates take their test enable from
      - run
    * - chain lengths
      - 1,331 flip-flops (chains 0 to 10), 1,330 (chains 11 to 15)
-     - run 018
+     - run 021
    * - shift through all chains in the four-state simulator
      - pass, 64 bits on each chain
-     - run 018
+     - run 021
 
 A chain inverts its data once for every flip-flop, because the kit's scan
 flip-flop has only an inverted output, and once for every inverter that
@@ -355,7 +356,7 @@ which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
 every M9 pin held at the supply, so the rest is the budget for the top's grid
 from its supply to the worst of these pins.
 
-.. list-table:: Static drop at 75.1 mW, typical corner, workload run (run 018)
+.. list-table:: Static drop at 40.35 mW, typical corner, workload run (run 021)
    :header-rows: 1
 
    * - rail
@@ -364,15 +365,19 @@ from its supply to the worst of these pins.
      - left for the top's grid
    * - ``VDD``
      - 2 %, 14 mV
-     - 1.15 % (8.0 mV)
-     - 0.85 % (6.0 mV)
+     - 0.69 % (4.8 mV)
+     - 1.31 % (9.2 mV)
    * - ``VSS``
      - 2 %, 14 mV
-     - 1.33 % (9.3 mV)
-     - 0.67 % (4.7 mV)
+     - 0.77 % (5.4 mV)
+     - 1.23 % (8.6 mV)
 
-The block draws about 107 mA on each rail at that power, or 2.4 mA per pin
-on average. Both figures are derived from the power of run 018, not measured.
+The block draws 57.64 mA on each rail at that power, 1.28 mA per pin on
+average, and at most 5.65 mA on a ``VDD`` pin (pin 37 from the west, at
+x = 204.56 um) and 5.66 mA on a ``VSS`` pin (pin 38). The pin currents are
+those of sign-off's drop analysis, with every pin held at the supply
+(``make pin-currents``, run 021). Release 1.0 drew 107.33 mA, with up to
+20.1 mA on the pins over the corner-turn files.
 
 Rates
 -----
@@ -383,7 +388,7 @@ latency, and whose shader cluster returns positions 24 to 96 cycles after the
 request. The specification requires 0.5 triangles a cycle on the indexed-mesh
 workload with 16-bit indices.
 
-.. list-table:: Rates (run 018)
+.. list-table:: Rates (runs 018 and 021, equal)
    :header-rows: 1
 
    * - workload
@@ -441,7 +446,7 @@ rest on them and are estimates:
 
    * - figure
      - what it rests on
-   * - power, 75.1 mW (run 018)
+   * - power, 40.35 mW (run 021)
      - the macros' typical Liberty, plus 2.0 mW for each cache bank and
        1.2 mW for each corner-turn file
    * - static drop

@@ -30,51 +30,50 @@ stays at 4 x 2. In the same synthesis a 2 x 2 window saved 2,186 cells and a
 near the first estimate either way.
 
 ``make cells`` counts the cells of the synthesized netlist and of a layout
-database by kind. The figures below are of run 018, the release build of
-commit 09acfd2, and equal those of run 015, whose layout it repeats. The
-release check of two slot releases a cycle (design review, DR-16) added about
-4,500 cells to synthesis. Fill cells (628,470 in the final layout) are left
-out.
+database by kind. The figures below are of run 021, the release build of
+commit fca6177 (release 1.1). Release 1.0 (run 018) had 93,436 cells after
+synthesis and 109,189 in the final layout, 7,857 of them hold buffers. Fill
+cells (659,528 in the final layout) are left out.
 
-.. list-table:: Cells of run 018
+.. list-table:: Cells of run 021
    :header-rows: 1
 
    * - kind
      - after synthesis
      - after placement
      - final
-   * - logic from synthesis
-     - 72,141
-     - 70,724
-     - 70,418
+   * - logic from synthesis, clock gates included
+     - 66,905
+     - 65,734
+     - 65,188
    * - flip-flops
      - 21,295
      - 21,295
      - 21,295
    * - port buffers
      -
-     - 750
-     - 751
+     - 748
+     - 752
    * - other repair buffers
      -
-     - 6,992
-     - 7,114
+     - 5,849
+     - 6,105
    * - logic rebuilt by setup repair
      -
-     - 756
-     - 958
+     - 529
+     - 982
    * - clock tree buffers
      -
      -
-     - 796
+     - 921
    * - hold buffers
      -
      -
-     - 7,857
+     - 1,289
    * - standard cells
-     - 93,436
-     - 100,517
-     - 109,189
+     - 88,200
+     - 94,155
+     - 96,532
    * - taps and end caps
      -
      - 5,711
@@ -88,21 +87,23 @@ The logic from synthesis holds the clock gates and the tie cells, of which
 placement repair copies some so that no tie drives too many pins. Repair
 removes or rebuilds about 1,700 of the synthesized cells by the final layout.
 Global placement, which repairs slews and loads as it places, adds most of the
-other repair buffers, and setup repair the rest. Hold repair adds 3,749
-buffers after the clock tree, 1,445 in the routing stage and 2,663 in the ECO
-stage after routing, and 7,076 of the 7,857 lie on scan hops, where a
-flip-flop's output reaches the next scan input with no logic between.
+other repair buffers, and setup repair the rest. Hold repair adds 1,289
+buffers, 319 of them on scan hops, where a flip-flop's output reaches the
+next scan input with no logic between. The chains are stitched again leaf by
+leaf once the clock tree is built, and hold repair pads no endpoint that
+meets its margin (run 020). Release 1.0 had 7,857 hold buffers, 7,076 of them
+on scan hops.
 
-The standard cells take 14,238.7 um2 after synthesis, before the scan swap,
-and 17,218.5 um2 in the final layout, beside 166.5 um2 of taps and
+The standard cells take 13,768.5 um2 after synthesis, before the scan swap,
+and 16,236.0 um2 in the final layout, beside 166.5 um2 of taps and
 3,745.3 um2 of macros.
 
-The estimate is corrected to about 109,000 standard cells in the final
-layout. It starts from the synthesized count and adds, for this design, 0.37
-hold buffers and 0.04 clock tree buffers for every flip-flop, one buffer for
-every switching port, and about 7,100 repair buffers and 1,000 rebuilt cells,
-less about 1,700 synthesized cells that repair removes or rebuilds. About
-100,500 of these cells are placed before the clock tree.
+The estimate is corrected to about 96,500 standard cells in the final layout.
+It starts from the synthesized count and adds, for this design, 0.06 hold
+buffers and 0.04 clock tree buffers for every flip-flop, one buffer for every
+switching port, and about 6,100 repair buffers and 1,000 rebuilt cells, less
+about 1,700 synthesized cells that repair removes or rebuilds. About 94,200
+of these cells are placed before the clock tree.
 
 Outline
 -------

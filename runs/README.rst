@@ -220,14 +220,25 @@ um2.
      - 0
      - 16,236
      - ``020-power-recovery.rst``
+   * - 021
+     - fca6177
+     - release 1.1 from a clean checkout
+     - +38.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 16,236
+     - ``021-release.rst``
 
-``signoff.csv`` holds the main figures of run 015 and was written by the
-sign-off command's ``--record`` option, against which later whole runs are
-compared. The pictures ``place.png`` and ``route.png`` (``make
-build/layout/place.png build/layout/route.png``) are of run 015, and
-``drop_vdd.png`` (``scripts/drop_map.py``) is of run 009. Run 018, the
-release, repeats the layout of run 015 with the same final DEF, and its
-record check passed 20 of 20 against ``signoff.csv``.
+``signoff.csv`` holds the main figures of run 021, release 1.1, and was
+written by the whole sign-off run of ``make release`` with the sign-off
+command's ``--record`` option. The release bars of the same run compared
+their figures with it. It held run 015's figures until then, against which
+run 018's record check passed 20 of 20. The pictures ``place.png`` and
+``route.png`` are of run 021's layout, drawn by ``flow/picture.tcl`` as
+``make build/layout/place.png build/layout/route.png`` does, and
+``drop_vdd.png`` (``scripts/drop_map.py``) is of run 009.
 
 CI time
 -------
