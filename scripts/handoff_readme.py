@@ -10,7 +10,7 @@ from pathlib import Path
 import klayout.db as db
 
 TOP = "mangalore_bin"
-RELEASE = "1.0"
+RELEASE = "1.1"
 SRAMS = ("fakeram_256x64", "fakeregfile_64x64")
 CASES = [("func", "ss", "SS"), ("func", "ff", "FF"), ("shift", "ss", "SS"), ("shift", "ff", "FF")]
 
@@ -68,8 +68,9 @@ def figures(path):
 def source_commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True, check=True)
-        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                                 text=True, check=True)
+        # make release renews the sign-off record in the checkout, which changes no hand-off file
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                  ":!runs/signoff.csv"], capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError):
         return "a tree outside a git checkout"
     return f"commit {head.stdout.strip()}" + (" with uncommitted changes" if changes.stdout.strip() else "")
