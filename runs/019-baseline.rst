@@ -388,7 +388,7 @@ layout because they are swapped for their scan twins. Fill cells (628,470,
 input.
 
 Scan hops before hold repair
----------------------------
+----------------------------
 
 Hold buffers were counted in run 018's final database by
 ``scripts/scan_hops.tcl``, which takes the repair's ``hold`` buffers and

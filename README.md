@@ -13,68 +13,81 @@ register files.
 
 The outline was frozen with the RTL at commit 3834a51: a core of
 246.672 x 164.430 um in a die of 250.992 x 168.750 um (42,354.9 um2). The RTL
-changed after the freeze where a review finding, a sign-off check or a failing
-target gave the reason: the reset synchronisers (design review, DR-14), the
-packed slot states that the rtl check's reader needed (run 012, proved equal),
-and the corner turn and gather for the peak rate (DR-16, run 014).
+changed after the freeze where a review finding, a sign-off check, a failing
+target or the power report gave the reason: the reset synchronisers (design
+review, DR-14), the packed slot states that the rtl check's reader needed
+(run 012, proved equal), the corner turn and gather for the peak rate (DR-16,
+run 014), and the clock gates of release 1.1 (runs 019 and 020).
 
-Release 1.0 is commit 09acfd2. From a clean checkout with an
-empty build folder (run 018), `make signoff` gives **SIGNOFF PASS**, with 29
-checks passed and five not applicable, and the project's own checks pass. The
-release bars on the same build (`signoff run ... --release`) give **SIGNOFF
-PASS** as well, with the same 29 checks passed.
+Release 1.1 is commit fca6177. From a clean checkout with an empty build
+folder (run 021), `make release` gives **SIGNOFF PASS** for the whole run,
+with 28 checks passed and six not applicable, the project's own checks pass,
+and the release bars give **SIGNOFF PASS** with 29 checks passed, the record
+check among them. It draws 40.35 mW on the workload
+against release 1.0's 75.13 mW. Release 1.0 is commit 09acfd2 (run 018), and
+stays buildable from it.
 
 ## Targets and results
 
 Each figure names the commit and the run that gave it. Runs are recorded in
-`runs/`; the bench runs are those of `design.json`. Run 018 is the release
-run of commit 09acfd2 from a clean checkout (`make signoff`, the release bars
-and `make handoff`). Its layout repeats that of run 015 (commit 639079b), so
-every layout figure equals run 015's.
+`runs/`; the bench runs are those of `design.json`. Runs 018 and 021 are the
+release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
+019 reads release 1.0's power and cells again.
 
-| target (specification) | limit | measured | commit, run |
+| target (specification) | limit | release 1.0 (09acfd2, run 018) | release 1.1 (fca6177, run 021) |
 |---|---|---|---|
-| core clock | 937.5 ps | 937.5 ps in every run | all |
-| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | 09acfd2, run 018 |
-| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | 09acfd2, run 018 |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 | 09acfd2, run 018 (bench runs `workload`, `rates`); run 014 (seeds) |
-| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles, at the corner turn and at the ports | 09acfd2, run 018 (bench run `peak`, `make peak`) |
-| latency without contention | at most 9 cycles | 8 cycles for one window: 809 fast triangles over all runs, none late | 09acfd2, run 018 (`make latency`) |
-| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final | 09acfd2, run 018, `make targets` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | 09acfd2, run 018 |
-| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 09acfd2, run 018, `make targets` |
-| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF | 09acfd2, run 018, `make clock` |
-| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (an estimate, the SRAM views are typical only) | 09acfd2, run 018 |
-| DRC, LVS | clean | clean | 09acfd2, run 018 |
-| placed cells | about 50,000 (estimate) | 109,189 standard cells with buffers and the clock tree (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` | 09acfd2, run 018, `make cells` |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator | 09acfd2, run 018, `make scan-shift` |
-| mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 are explained in `tb/README.rst` | 09acfd2, run 018 |
-| CI time | about 20 minutes | 14 min 15 s in a fresh clone, the bench with coverage and mutants the slowest step (757 s) | 83976c4, `runs/README.rst` |
+| core clock | 937.5 ps | 937.5 ps | 937.5 ps |
+| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | +38.0 ps (sign-off) |
+| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) |
+| power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again |
+| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 |
+| latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late |
+| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | the same |
+| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 2.80 % of 96,532 cells |
+| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF (`make clock`) | 284.6 ps and 19.0 ps at SS, 184.0 ps and 20.0 ps at FF |
+| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (typical-only SRAM views) | 0.69 % VDD, 0.77 % VSS at 40.4 mW |
+| current per M9 supply pin | (no limit) | mean 2.385 mA, largest 20.1 mA (`make pin-currents`) | mean 1.281 mA, largest 5.66 mA |
+| DRC, LVS | clean | clean | clean |
+| placed cells | about 50,000 (estimate) | 109,189 standard cells (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` (`make cells`) | 96,532 (88,200 after synthesis) |
+| hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree |
+| mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) |
 
 ## Status
 
-Closed in run 018: every check of the sign-off command and the release
-bars, and the project's scan shift, four-state, targets, latency, peak,
-relock and clock checks. `signoff/pending` is empty. The sign-off
-configuration sets a patience of 2, because the single-threaded timing audit
-took 58 of its 60 minutes alone and timed out beside other jobs (run 016).
+Closed in run 021: every check of the sign-off command in the whole run and
+the release bars, and the project's scan shift, four-state, targets, latency,
+peak, relock, macro clock and clock checks. `signoff/pending` is empty. The
+power goal of at most 50 mW is a goal of the project's sign-off
+configuration, and the goals check passed.
 
 Open or not judged:
 
+- hold at FF is +12.1 ps, 1.5 ps below release 1.0, taken by the skew between
+  branches behind the inferred clock gates (`runs/021-release.rst`);
+- the 2,048 slot states of the position cache stay on the free-running clock
+  (about 2.5 mW), because gates in the RTL slowed its simulation five- to
+  ninefold (run 020);
+- a placement repair trial removed 4,128 of release 1.0's 7,114 repair
+  buffers on its netlist but is not in release 1.1 (run 020);
 - the workload rate's margin is small: 0.503 at seed 1 and 0.5002 at the
-  worst of seeds 1 to 8 (run 014);
+  worst of seeds 1 to 8 (run 014, not run again);
 - the power and drop figures rest on the typical-only SRAM views and are
   estimates, and current density in the supply grid is not judged;
+- with the macro clocks gated, the SRAM models hold read data where they
+  turned it unknown before, so the bench sees less of a consumer that reads
+  late (design review, DR-22);
 - a generated M8 and M9 top mesh reaches none of the block's 90 M9 supply
   straps (run 011); Pad straps over the block with a grid of the block
   instance join all 90 in `make views-check`, but the drop in the top's grid
   is not measured, and the timing models' clock-to-output arcs are nominal
   (see `doc/integration.rst`);
-- mutants 4, 19 and 93 survive, and `tb/README.rst` gives the reason why no
-  port shows them; mutant 0 is caught only because the case `relock_second`
-  uses its slot (run 017);
-- CI's time after the case `relock_second` and the patience of 2 has not
-  been measured.
+- mutants 4 and 19 survive, and `tb/README.rst` gives the reason why no port
+  shows them; mutant 0 is caught only because the case `relock_second` uses
+  its slot (run 017).
 
 ## Using the repository
 
@@ -95,8 +108,8 @@ Open or not judged:
 
 `make handoff` writes these from the final layout into `build/handoff/`, with
 a `README.txt` that describes them. None of them is committed. The files of
-release 1.0 are listed with their sizes and checksums in
-`runs/018-release.rst`.
+release 1.1 are listed with their sizes and checksums in
+`runs/021-release.rst`, and those of release 1.0 in `runs/018-release.rst`.
 
 | file | contents |
 |---|---|
