@@ -3,6 +3,11 @@ BUILD ?= build
 export BUILD
 
 TOP = mangalore_bin
+
+# core clock period in ps of synthesis, the layout and the flow's reports: the fast grade's, since
+# one layout serves both speed grades; each grade's sign-off run sets its own
+CORE_PERIOD_PS ?= 833.3
+export CORE_PERIOD_PS
 CONFIG = signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 PYTHON ?= python3

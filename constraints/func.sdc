@@ -1,5 +1,12 @@
+# core clock period in ps, one variable for both speed grades: 833.3 for the fast grade (1200 MHz)
+# and 937.5 for the standard grade (1066.7 MHz). Every session that reads these constraints sets it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "constraints: CORE_PERIOD_PS is not set (833.3 for the fast grade, 937.5 for the standard grade)"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
-create_clock -name clk -period 937.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -75,14 +82,14 @@ set_output_delay {*}$config -min 0 $outputs
 # crossings between clk and cfg_clk
 # the request and acknowledge levels pass two-flop synchronisers, and address, data and direction
 # are held while the level is up, so each path is bounded by one core period and needs no hold check
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # resets
 # rst_n and cfg_rst_n are asynchronous and reach only the clear pins of their reset synchronisers,
 # so they are bounded like the crossings
 set resets [get_ports {rst_n cfg_rst_n}]
-set_max_delay 937.5 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
