@@ -22,7 +22,7 @@ define content_stamp
 $(LAYOUT)/$(1).stamp: $(2) layout-inputs
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
-	@echo "threads $(LAYOUT_THREADS) platform $(PLATFORM_DIR)" >> $$@.new
+	@echo "threads $(LAYOUT_THREADS) platform $(PLATFORM_DIR) period $(CORE_PERIOD_PS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

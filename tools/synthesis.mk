@@ -31,7 +31,17 @@ SYNTH_NETLIST = $(SYNTH_OUT)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl
+# the core period of the constraints is a variable, so a change of it reruns synthesis as a change
+# of its files does: the stamp gets a new date only when the period differs
+$(SYNTH_OUT)/core_period.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo "period $(CORE_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl $(SYNTH_OUT)/core_period.stamp
 	mkdir -p $(SYNTH_OUT)
 	SYNTH_DIR=$(SYNTH_OUT) \
 	SYNTH_TOP=$(TOP) \
