@@ -17,3 +17,13 @@ mangalore_bin,setup_slack_ns,0.03797
 mangalore_bin,synth_cells,88200
 mangalore_bin,timed_endpoints,89320
 mangalore_bin,wire_length_um,775440
+mangalore_bin-fast,bench_cycles,8042
+mangalore_bin-fast,bench_full_grid_triangles_per_cycle,0.355
+mangalore_bin-fast,bench_peak_port_triangles_per_cycle,1
+mangalore_bin-fast,bench_triangles_per_cycle,0.501
+mangalore_bin-fast,bench_triangles_per_cycle_32,0.393
+mangalore_bin-standard,bench_cycles,7818
+mangalore_bin-standard,bench_full_grid_triangles_per_cycle,0.355
+mangalore_bin-standard,bench_peak_port_triangles_per_cycle,1
+mangalore_bin-standard,bench_triangles_per_cycle,0.503
+mangalore_bin-standard,bench_triangles_per_cycle_32,0.395

@@ -87,7 +87,9 @@ def report_macro_clocks(totals, expected):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--run", action="append", help="plusargs of one run; default: every run of design.json")
+    parser.add_argument("--design", default="design.json",
+                        help="design description, whose first clock gives the period of every run")
+    parser.add_argument("--run", action="append", help="plusargs of one run; default: every run of the design description")
     parser.add_argument("--extra", action="append", default=[], help="a further source file")
     parser.add_argument("--replace", action="append", default=[], help="FILE=COPY, a changed copy of a source")
     parser.add_argument("--netlist", help="a netlist in place of the RTL")
@@ -105,7 +107,7 @@ def main():
     if not command:
         print("bench runs: FAIL, CHECK_SIM names no simulator")
         return 1
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     period = design["clocks"][0]["period_ns"]
     replaced = dict(item.split("=", 1) for item in args.replace)
     out = Path(args.out)

@@ -1,5 +1,12 @@
 include = "signoff/mangalore_bin.limits.toml"
-design = "design.json"
+
+# One layout, signed off at two speed grades, each in a run of its own: the standard grade at the
+# specification's 937.5 ps (1066.7 MHz), and the fast grade at 833.3 ps (1200 MHz), chosen with
+# -D grade=fast -D design=design_fast.json -D period_ps=833.3 (make signoff passes the three).
+# Each grade has a design description whose clocks, and so the bench runs, are at its period, and
+# its period reaches the constraints of the functional mode.
+name = "mangalore_bin-$grade"
+design = "$design"
 
 # The timing audit of the functional constraints at SS runs on one thread and took
 # 58 minutes alone against its 60-minute time-out, so every time-out is doubled.
@@ -7,6 +14,9 @@ patience = 2
 
 # the layout judged; an earlier stage's DEF serves while the flow is being built
 [vars]
+grade = "standard"
+design = "design.json"
+period_ps = "937.5"
 layout = "build/layout/6_final"
 
 [files]
@@ -14,15 +24,18 @@ synth = "build/synth/mangalore_bin.v"
 def = "$layout.def"
 gds = "build/layout/6_final.gds"
 
-# release 1.1 takes a third off release 1.0's 75.13 mW on the workload
+# energy per cycle on the workload, one bound for both grades: release 1.1's 50 mW at 937.5 ps,
+# which is 56.25 mW at 833.3 ps
 [[goal]]
-figure = "power_mw"
-max = 50
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 46.875
 
 # timing modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"
@@ -103,3 +116,10 @@ names = [
   "pret_data[94]", "pret_data[95]", "reg_addr[0]", "reg_addr[1]",
 ]
 reason = "reserved descriptor bits, the index base's byte bit, the ignored z of a position, and the byte bits of the word-aligned register address"
+
+# A consumer that takes macro read data later than the cycle after its read must fail the bench:
+# the macro models turn read data unknown 1.2 ns after the edge that produced it (design review
+# DR-22), and this fault makes the return's tag stage read the bank in every cycle that it waits.
+[[fault]]
+patch = "tests/faults/late_tag_read.patch"
+fails = "bench"

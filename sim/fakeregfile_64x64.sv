@@ -12,15 +12,32 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [0:63];
 
+  // Read data stays valid for 1.2 ns after the edge that produced it and then turns unknown,
+  // unless a later read edge came first. 1.2 ns lies between one core period of the standard
+  // grade (937.5 ps) and two of the fast grade (1,666.7 ps), so at either grade a consumer that
+  // takes read data in the cycle after its read sees it, and one that takes it later sees X.
+  localparam realtime READ_VALID = 1.2ns;
+  int unsigned read_edges = 0;
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
 
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      read_edges++;
+      fork
+        begin
+          automatic int unsigned edge_number = read_edges;
+          #(READ_VALID);
+          if (read_edges == edge_number) begin
+            rdata_out <= 'x;
+          end
+        end
+      join_none
     end else begin
       rdata_out <= 'x;
     end
