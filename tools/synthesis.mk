@@ -10,6 +10,7 @@ EQUIV = eqcheck
 TOP ?= mangalore_bin
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_PARAMETERS ?=
+SYNTH_EFFORT ?= medium
 
 # slow corner of the kit, RVT and LVT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -31,11 +32,11 @@ SYNTH_NETLIST = $(SYNTH_OUT)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-# the core period of the constraints is a variable, so a change of it reruns synthesis as a change
-# of its files does: the stamp gets a new date only when the period differs
+# the core period of the constraints and the effort are variables, so a change of either reruns
+# synthesis as a change of its files does: the stamp gets a new date only when one differs
 $(SYNTH_OUT)/core_period.stamp: FORCE
 	@mkdir -p $(@D)
-	@echo "period $(CORE_PERIOD_PS)" > $@.new
+	@echo "period $(CORE_PERIOD_PS) effort $(SYNTH_EFFORT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -50,6 +51,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synthesis.tcl $(SYNTH_OUT)/cor
 	SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	RTL_FILES="$(RTL_FILES)" \
 	$(SYNTH) --run-record $(SYNTH_OUT)/run.json tools/synthesis.tcl 2>&1 | tee $(SYNTH_OUT)/synthesis.log; \
 	test $${PIPESTATUS[0]} -eq 0

@@ -61,7 +61,8 @@ if {[llength $kit_cells]} {
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates \
   -except {u_reg_port/* u_bintest/win_*}
 
-synthesize -stages $out/stages
+# effort of the build: medium by default, high for a clock that medium misses by the estimate
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # reports
 report_results > $out/results.txt
