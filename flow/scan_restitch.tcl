@@ -299,10 +299,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[string match scan_out_buffer_* [$tail getName]]} {
     $tails($chain) connect $previous
   } else {
-    # repair removed this chain's scan_out buffer, and a new one keeps the port's wire off the flop
-    set tail_net [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+    # repair removed this chain's scan_out buffer, or put another buffer between it and the flop,
+    # and a new one keeps the port's wire off the flop; where the old buffer is still there,
+    # further down the chain's tail, the new one takes another name
+    set name scan_out_buffer_$chain
+    for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
+      set name scan_out_buffer_${chain}_$copy
+    }
+    set tail_net [odb::dbNet_create $block ${name}_net]
     $tails($chain) connect $tail_net
-    set tail [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    set tail [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
     [$tail findITerm A] connect $previous
     [$tail findITerm Y] connect $tail_net
   }
