@@ -318,9 +318,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 global_connect
 
 # buffers and inverters that drove only the old hops go, back to the flop or logic before them
+# A net can stand in the list more than once, where one buffer drove several old hops or two
+# old hops met on one buffer, so a net once destroyed is passed over.
 set removed 0
+set destroyed [dict create]
+set old_nets [lsort -unique $old_nets]
 while {[llength $old_nets] > 0} {
   set old_nets [lassign $old_nets net]
+  if {[dict exists $destroyed $net]} {
+    continue
+  }
   if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
     continue
   }
@@ -339,6 +346,7 @@ while {[llength $old_nets] > 0} {
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+  dict set destroyed $net 1
   incr removed
   if {$input ne "NULL"} {
     lappend old_nets $input
