@@ -1,7 +1,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_MODES = func shift
-HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(mode)_ss $(mode)_ff)
+# the functional constraints of each speed grade, and scan shift, which has one period
+HANDOFF_CASES = $(foreach grade,$(GRADES),func_$(grade)_ss func_$(grade)_ff) shift_ss shift_ff
 HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/mangalore_bin_$(case).sdc)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/mangalore_bin,.gds .lef _ss.lib _ff.lib .v _pg.v .spef) $(HANDOFF_SDCS)
 
@@ -33,24 +33,24 @@ HANDOFF_TIMING_INPUTS = flow/handoff_timing.tcl flow/kit.tcl flow/design_checks.
 define handoff_case
 $(HANDOFF)/mangalore_bin_$(1)_$(3).sdc: $(HANDOFF_TIMING_INPUTS) $(4)
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(4)) \
+	CORE_PERIOD_PS=$(5) HANDOFF_MODE=$(firstword $(subst _, ,$(1))) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(4)) \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/mangalore_bin.v HANDOFF_SPEF=$(HANDOFF_DIR)/mangalore_bin.spef \
 	HANDOFF_FIGURES=$(abspath $(HANDOFF_WORK))/block_$(1)_$(3).txt HANDOFF_WRITE_SDC=$(abspath $$@) \
 	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_WORK)/block_$(1)_$(3).log 2>&1 || \
 	  { rm -f $$@; tail -20 $(HANDOFF_WORK)/block_$(1)_$(3).log; exit 1; }
 
 $(HANDOFF_WORK)/readback_$(1)_$(3).txt: $(HANDOFF)/mangalore_bin_$(1)_$(3).sdc $(HANDOFF_TIMING_INPUTS)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $$<) \
+	HANDOFF_MODE=$(firstword $(subst _, ,$(1))) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $$<) \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/mangalore_bin.v HANDOFF_SPEF=$(HANDOFF_DIR)/mangalore_bin.spef \
 	HANDOFF_FIGURES=$(abspath $$@) \
 	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_WORK)/readback_$(1)_$(3).log 2>&1 || \
 	  { rm -f $$@; tail -20 $(HANDOFF_WORK)/readback_$(1)_$(3).log; exit 1; }
 endef
 
-$(eval $(call handoff_case,func,slow,ss,$(SDC)))
-$(eval $(call handoff_case,func,fast,ff,$(SDC)))
-$(eval $(call handoff_case,shift,slow,ss,$(SHIFT_SDC)))
-$(eval $(call handoff_case,shift,fast,ff,$(SHIFT_SDC)))
+$(foreach grade,$(GRADES),$(eval $(call handoff_case,func_$(grade),slow,ss,$(SDC),$(PERIOD_PS_$(grade)))))
+$(foreach grade,$(GRADES),$(eval $(call handoff_case,func_$(grade),fast,ff,$(SDC),$(PERIOD_PS_$(grade)))))
+$(eval $(call handoff_case,shift,slow,ss,$(SHIFT_SDC),$(CORE_PERIOD_PS)))
+$(eval $(call handoff_case,shift,fast,ff,$(SHIFT_SDC),$(CORE_PERIOD_PS)))
 
 $(HANDOFF)/README.txt: scripts/handoff_readme.py $(HANDOFF_FILES)
 	$(GDS_PYTHON) scripts/handoff_readme.py $(HANDOFF) $(HANDOFF_WORK) > $(HANDOFF_WORK)/readme.log 2>&1 || \

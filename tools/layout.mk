@@ -123,3 +123,19 @@ place_check: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/2_place.odb
 	CHECK_STAGE=placed CHECK_DB=$(LAYOUT_DIR)/2_place.odb $(PNR) flow/check_placed.tcl \
 	  > $(LAYOUT)/check_placed.log 2>&1; status=$$?; grep '^check' $(LAYOUT)/check_placed.log; \
 	  test $$status -eq 0
+
+# setup paths at the slow corner by class, with the worst of each in full: on the final database
+# with its parasitics by default, or on another stage's (PATHS_STAGE) with estimated wires, or
+# with PATHS_WIRES=global_routing on global routes. The database is only read, never rebuilt.
+PATHS_STAGE ?= 6_final
+PATHS_WIRES ?= placement
+PATHS_BELOW ?= 40
+PATHS_OUT = $(LAYOUT)/paths_$(PATHS_STAGE)$(if $(filter global_routing,$(PATHS_WIRES)),_global_route)
+.PHONY: path-classes
+path-classes:
+	@test -f $(LAYOUT)/$(PATHS_STAGE).odb || { echo "path-classes: FAIL, $(LAYOUT)/$(PATHS_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(PATHS_OUT)
+	PATHS_DB=$(LAYOUT_DIR)/$(PATHS_STAGE).odb PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(LAYOUT_DIR)/6_final.spef) \
+	PATHS_WIRES=$(PATHS_WIRES) PATHS_BELOW=$(PATHS_BELOW) PATHS_OUT=$(abspath $(PATHS_OUT)) \
+	  $(PNR) flow/path_classes.tcl > $(PATHS_OUT)/paths.log 2>&1 || { tail -20 $(PATHS_OUT)/paths.log; exit 1; }
+	@cat $(PATHS_OUT)/classes.txt

@@ -10,7 +10,7 @@ EQUIV = eqcheck
 TOP ?= mangalore_bin
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_PARAMETERS ?=
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # slow corner of the kit, RVT and LVT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -61,7 +61,8 @@ if {[llength $kit_cells]} {
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates \
   -except {u_reg_port/* u_bintest/win_*}
 
-# effort of the build: medium by default, high for a clock that medium misses by the estimate
+# effort of the build: high by default, since medium missed the fast grade's 833.3 ps by 36 ps by
+# its estimate and high met it
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # reports
