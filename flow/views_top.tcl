@@ -71,7 +71,8 @@ estimate_parasitics -placement
 # constraints of the top, with the block's clocks, mode and margins. The models' clock-to-output
 # arcs are nominal, while their setup and hold arcs already contain the block's derates, so the
 # block takes the top's cell derates like any other cell.
-create_clock -name clk -period 937.5 [get_ports clk]
+# the core period of the grade under test, the fast one by default
+create_clock -name clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

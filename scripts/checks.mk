@@ -11,7 +11,16 @@ CHECKS_CHAINS ?= $(if $(findstring 2_place,$(CHECKS_DB)),$(CHECKS_LAYOUT)/chains
 CHECKS_CLOCK_DB ?= $(CHECKS_LAYOUT)/6_final.odb
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_COPIES = $(CHECKS_OUT)/cells
-OWN_CHECKS = scan-shift four-state targets latency peak relock macro-clock clock
+# the simulations run at each grade's period, since the macro models' read data expires after a
+# fixed time; the layout checks don't depend on the period and run once
+OWN_CHECKS_LAYOUT = scan-shift targets clock
+OWN_CHECKS_PERIOD = four-state latency peak relock macro-clock
+OWN_CHECKS = $(OWN_CHECKS_LAYOUT) $(foreach grade,$(GRADES),$(addsuffix @$(grade),$(OWN_CHECKS_PERIOD)))
+
+# the grade of a simulation check and its design description, whose first clock gives the period
+CHECK_GRADE ?= fast
+CHECK_DESIGN = $(DESIGN_$(CHECK_GRADE))
+CHECKS_SIM_OUT = $(CHECKS_OUT)/$(CHECK_GRADE)
 
 # the requirement's peak rate
 PEAK_LIMIT ?= 1.0
@@ -33,7 +42,11 @@ own-checks:
 	@mkdir -p $(CHECKS_OUT); failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  case $$check in \
+	    *@*) grade="CHECK_GRADE=$${check#*@}" ;; \
+	    *) grade="" ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $${check%@*} $$grade || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed" | tee $(CHECKS_OUT)/summary.txt; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)" | tee $(CHECKS_OUT)/summary.txt
@@ -74,42 +87,42 @@ four-state: netlist-cells
 	    layout) simulator="$(GATE_SIM)"; netlist="--netlist $(CHECKS_NETLIST) --cells $(CELL_COPIES)" ;; \
 	  esac; \
 	  echo "$$design:"; \
-	  CHECK_SIM="$$simulator" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/four_state/$$design $$netlist \
+	  CHECK_SIM="$$simulator" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $(CHECKS_SIM_OUT)/four_state/$$design $$netlist \
 	    --run "+test=registers" --run "+test=core_reset +seed=3" || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 latency:
-	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/latency --latency \
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $(CHECKS_SIM_OUT)/latency --latency \
 	  --extra tests/latency/latency_monitor.sv
 
 # triangles placed at the corner turn over the peak case's burst
 peak:
-	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/peak --run "+test=peak" \
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $(CHECKS_SIM_OUT)/peak --run "+test=peak" \
 	  --extra tests/peak/peak_monitor.sv --figure peak_triangles_per_cycle --at-least $(PEAK_LIMIT)
 
 # relocks that the relock_second case brings to the second release check, one a draw
 relock:
-	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/relock --run "+test=relock_second" \
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $(CHECKS_SIM_OUT)/relock --run "+test=relock_second" \
 	  --extra tests/relock/relock_monitor.sv --figure relocks_second_check --at-least $(RELOCK_LEAST)
 
 # every macro access on a gated clock edge, and no gated edge without one, in every bench run
 macro-clock:
-	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $(CHECKS_OUT)/macro_clock \
+	CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $(CHECKS_SIM_OUT)/macro_clock \
 	  --extra tests/macro_clock/macro_clock_monitor.sv --macro-clocks $(MACRO_CLOCK_PORTS)
 
 # each fault must fail the workload run through the monitor itself, not only through the bench
 macro-clock-faults:
-	@rm -rf $(CHECKS_OUT)/macro_clock_faults
+	@rm -rf $(CHECKS_SIM_OUT)/macro_clock_faults
 	@failed=0; \
 	for fault in $(MACRO_CLOCK_FAULTS); do \
-	  name=$${fault%%:*}; file=$${fault#*:}; folder=$(CHECKS_OUT)/macro_clock_faults/$$name; \
+	  name=$${fault%%:*}; file=$${fault#*:}; folder=$(CHECKS_SIM_OUT)/macro_clock_faults/$$name; \
 	  mkdir -p $$folder; \
 	  sed -f tests/macro_clock/$$name.sed $$file > $$folder/$$(basename $$file); \
 	  if cmp -s $$file $$folder/$$(basename $$file); then \
 	    echo "$$name: FAIL, tests/macro_clock/$$name.sed changes nothing in $$file"; failed=1; continue; \
 	  fi; \
-	  CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --out $$folder --run "+test=workload" \
+	  CHECK_SIM="$(BENCH_SIM)" python3 scripts/bench_runs.py --design $(CHECK_DESIGN) --out $$folder --run "+test=workload" \
 	    --replace $$file=$$folder/$$(basename $$file) --extra tests/macro_clock/macro_clock_monitor.sv \
 	    --macro-clocks $(MACRO_CLOCK_PORTS) > $$folder/check.log 2>&1; \
 	  status=$$?; \
@@ -174,7 +187,7 @@ cells:
 	test $$failed -eq 0
 
 # power by cell group and by unit from a whole sign-off run, a report with no limit
-POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_SIGNOFF ?= $(BUILD)/signoff/full_fast
 POWER_CLOCKS ?= clk cfg_clk
 
 power-groups:

@@ -10,9 +10,14 @@ from pathlib import Path
 import klayout.db as db
 
 TOP = "mangalore_bin"
-RELEASE = "1.1"
+RELEASE = "1.2"
 SRAMS = ("fakeram_256x64", "fakeregfile_64x64")
-CASES = [("func", "ss", "SS"), ("func", "ff", "FF"), ("shift", "ss", "SS"), ("shift", "ff", "FF")]
+# constraints by mode, grade and corner: the functional mode of each speed grade, and scan shift
+CASES = [("func_fast", "ss", "SS"), ("func_fast", "ff", "FF"), ("func_standard", "ss", "SS"),
+         ("func_standard", "ff", "FF"), ("shift", "ss", "SS"), ("shift", "ff", "FF")]
+DESCRIPTIONS = {"func_fast": "functional constraints of the fast grade (833.3 ps, 1200 MHz)",
+                "func_standard": "functional constraints of the standard grade (937.5 ps, 1066.7 MHz)",
+                "shift": "scan shift constraints (10 ns)"}
 
 
 def empty_srams(gds):
@@ -102,8 +107,7 @@ def main():
         (f"{TOP}_pg.v", "the same with VDD and VSS on every cell and port, for LVS"),
         (f"{TOP}.spef", "parasitics of the final layout, for both corners (see Parasitics)"),
     ]
-    files += [(f"{TOP}_{mode}_{process}.sdc", f"{'functional' if mode == 'func' else 'scan shift'} "
-               f"constraints at {corner}") for mode, process, corner in CASES]
+    files += [(f"{TOP}_{mode}_{process}.sdc", f"{DESCRIPTIONS[mode]} at {corner}") for mode, process, corner in CASES]
 
     resolved = [("mode", "corner", "clock", "reference arrival (ps)", "output credit (ps)", "worst setup, hold (ps)")]
     for mode, process, corner in CASES:

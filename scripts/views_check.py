@@ -114,7 +114,7 @@ def main():
     handoff_work, views_work = Path(sys.argv[1]), Path(sys.argv[2])
     figures = {}
     for process, _ in CORNERS:
-        figures[process] = [block_figures(handoff_work / f"block_func_{process}.txt"),
+        figures[process] = [block_figures(handoff_work / f"block_func_fast_{process}.txt"),
                             block_figures(views_work / f"block_views_{process}.txt"),
                             top_figures(views_work / f"top_{process}.txt"),
                             top_figures(views_work / f"top_{process}_underated.txt")]
