@@ -191,12 +191,55 @@ Port budgets
 ------------
 
 Every port is registered at the block edge. The budgets count from the mean
-clock arrival at the registers. For the AXI port, 470 ps of the 937.5 ps
-period are outside, 28 ps go to setup uncertainty, 5 % of the remaining path
-to derates and up to 30 ps to the spread of the port registers about the mean
-arrival, so about 350 ps remain for the wire and buffer between the pin and
-its register. The west edge (375 ps outside) and the south edge (420 ps)
-leave more. The register port has 2.0 ns of its 5.0 ns clock outside.
+clock arrival at the registers, and the external delays are the
+specification's at both speed grades: 470 ps on the AXI port, 375 ps on the
+west edge, 420 ps on the draw port and 2.0 ns on the register port's 5.0 ns
+clock. The scan ports take 234 ps in the functional mode at both grades,
+from the project's own port entry. Of the rest of the period, 28 ps go to
+setup uncertainty, up to 30 ps to the spread of the port registers about the
+mean arrival and, at an input, about 35 ps to the setup time of the capturing
+scan flip-flop at SS; the path inside the block then takes 5 % of derate.
+
+.. list-table:: Internal budget of a port path in ps
+   :header-rows: 1
+
+   * - port
+     - outside
+     - 937.5 ps (standard grade)
+     - 833.3 ps (fast grade)
+   * - AXI inputs
+     - 470
+     - (937.5 - 470 - 28 - 30 - 35) / 1.05 = 357
+     - (833.3 - 470 - 28 - 30 - 35) / 1.05 = 257
+   * - AXI outputs
+     - 470
+     - (937.5 - 470 - 28 - 30) / 1.05 = 390
+     - (833.3 - 470 - 28 - 30) / 1.05 = 291
+   * - draw inputs, outputs
+     - 420
+     - 404, 438
+     - 305, 339
+   * - vertex request and position return inputs, outputs
+     - 375
+     - 447, 480
+     - 348, 382
+   * - scan inputs, outputs (functional mode)
+     - 234
+     - 582, 616
+     - 483, 517
+   * - register port
+     - 2,000 of 5,000
+     - 2,798, 2,832
+     - the same
+
+An output budget holds the register's clock-to-output as well. The fast
+grade takes 104.2 ps from every budget of the core clock. The AXI ready
+inputs are the tightest: each passes a gate or two into a load enable or the
+reservation count of the fetch unit. Timed on release 1.1's final layout at
+833.3 ps, the worst of them missed by 53.9 ps (``m_axi_arready`` into the
+fetch unit's reservation count, with the capturing register 51 ps ahead of
+the mean arrival), and no output missed. Built for 833.3 ps from synthesis on,
+the same flow left that input 7.2 ps of slack at global route (run 022).
 
 Clocks
 ------
@@ -214,6 +257,17 @@ scanned flip-flop shifts on one clock. The first two flip-flops of each reset
 synchroniser have an asynchronous reset and no scan twin in the kit, so they
 are not on a chain. Their two plain flip-flops are, and test mode bypasses the
 whole synchroniser.
+
+The block has two speed grades and one layout: the fast grade at 833.3 ps
+(1200 MHz, one 128-bit AXI beat a cycle for an LPDDR5X-9600 x16 channel) and
+the standard grade at 937.5 ps (1066.7 MHz, for LPDDR5X-8533). Synthesis,
+placement, the tree and every repair work at 833.3 ps, and sign-off times
+the same final layout at each grade in a run of its own. The tree's limits,
+350 ps of insertion delay and 80 ps of skew, don't depend on the period, so
+one tree serves both. The register port's crossings and the asynchronous
+resets are bounded by one core period, 833.3 ps at the fast grade and
+937.5 ps at the standard grade, and the configuration clock keeps its
+5.0 ns at both.
 
 Clock gates are the kit's ICG cells with the test enable on ``scan_en``. The
 RTL places them behind the ``clock_gate`` wrapper for each wide register bank
