@@ -83,6 +83,23 @@ proc report_corner_slacks {stage} {
   }
 }
 
+# every port on a net of its own: a net that joins two ports would drive one output from
+# another's logic, as when removing a buffer merges the nets behind two tied outputs
+proc check_port_nets {} {
+  set faults 0
+  foreach net [[ord::get_db_block] getNets] {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 1} {
+      puts "ports: [join [lmap port $ports {$port getName}] {, }] share the net [$net getName]"
+      incr faults
+    }
+  }
+  if {$faults > 0} {
+    error "ports: $faults nets join more than one port"
+  }
+  puts "ports: every port on a net of its own"
+}
+
 # macros placed, fixed, inside the core, on the manufacturing grid and apart
 proc check_macros {} {
   set block [ord::get_db_block]

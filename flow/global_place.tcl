@@ -16,16 +16,24 @@ check_supplies -floorplanning
 set block [ord::get_db_block]
 set synthesis_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^BUF} [[$inst getMaster] getName]] && [regexp {^(u_|_[0-9])} [$inst getName]]
-      && ![$inst isDoNotTouch]} {
-    lappend synthesis_buffers [$inst getName]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || ![regexp {^(u_|_[0-9])} [$inst getName]]
+      || [$inst isDoNotTouch]} {
+    continue
   }
+  # a buffer that drives a port stays: without it the port would join the net behind it, which
+  # can hold other ports, as the tied-low AXI IDs and scan outputs share one tie cell
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  lappend synthesis_buffers [$inst getName]
 }
 # with no name given the command would take out every buffer, so it runs only with some
 if {[llength $synthesis_buffers] > 0} {
   remove_buffers {*}$synthesis_buffers
 }
 puts "global_place: [llength $synthesis_buffers] buffers of synthesis removed"
+check_port_nets
 
 # cells fill 45 % of the free rows, and 60 % at most anywhere leaves room for the
 # clock tree, hold buffers and repair near every cluster. The placer's own repair between
