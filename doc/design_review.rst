@@ -26,6 +26,12 @@ the clock tree stage, with estimated wires, and are set beside the same stage
 of run 018. That layout was not routed, it is not a recorded run, and its
 figures are not sign-off figures.
 
+Findings DR-24 to DR-28 come from a reading of the plan for the two speed
+grades (the fast grade at 833.3 ps and the standard grade at 937.5 ps, one
+layout signed off at both) against the requirements and the plan. No RTL
+changed for the grades, so the findings concern the constraints, the sign-off
+runs and the simulation models.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 8 30 24
@@ -297,8 +303,10 @@ figures are not sign-off figures.
        period after the edge that produced it, unless another read edge
        came. With such models d224cce passes all 12 runs, and the mutant
        fails 8 again.
-     - not covered until the models change, then every run of the testbench
-       and the four-state runs on the netlists
+     - every run of the testbench and the four-state runs on the netlists,
+       with the models of commit 63bc44f, which expire read data 1.2 ns
+       after its edge (DR-28), and the fault
+       ``tests/faults/late_tag_read.patch``
    * - DR-23
      - Case examined: scan shift, and the change between shift and functional
        mode. With ``scan_en`` high every gate passes every edge, so the macros
@@ -316,6 +324,61 @@ figures are not sign-off figures.
        garbage writes, but no requirement asks for it, and it would need a
        test enable other than ``scan_en``.
      - sign-off timing in the shift mode, ``make scan-shift``
+   * - DR-24
+     - Both grades are signed off on the same layout. Run side by side, two
+       whole sign-off runs need more than the machine's 47 GB: run 018's
+       attempt to run the release bars beside ``make signoff`` was stopped by
+       the out-of-memory killer twice.
+     - medium
+     - ``make signoff`` and ``make release`` run the grades one after the
+       other, each with an output folder of its own.
+     - the candidate's whole runs at both grades (run 023), one after the
+       other
+   * - DR-25
+     - The fast grade takes 104.2 ps from every port budget of the core
+       clock. Timed on release 1.1's final layout at 833.3 ps, ``m_axi_arready``
+       into the fetch unit's reservation count misses by 53.9 ps, with the
+       capturing register 51 ps ahead of the mean arrival, and 1,077
+       endpoints miss in all (run 022).
+     - high
+     - The layout is built for 833.3 ps from synthesis on. The same flow
+       then left the AXI ready inputs 7.2 ps at global route and met every
+       port path after routing (run 022); no RTL change was needed.
+     - sign-off's slack check of the fast grade on the final layout (run 023)
+   * - DR-26
+     - Two variants of one configuration share ``runs/signoff.csv``. If
+       the record held one set of figures, the release bars of one grade
+       would compare with the other grade's record and fail.
+     - medium
+     - None needed: the record keeps each variant's figures under its own
+       name (``mangalore_bin-fast``, ``mangalore_bin-standard``), as runs with
+       ``--only design,bench --record`` at both grades showed (commit
+       63bc44f: 0.501 and 0.503 triangles a cycle, each under its name).
+     - the release bars of both grades (release run of 1.2)
+   * - DR-27
+     - The scan ports have no functional budget in the specification's
+       limits. Scaled with the period they would get 208 ps at the fast
+       grade, and a tester-side constraint written for 234 ps would no
+       longer match the block's.
+     - low
+     - The project's port entry holds ``scan_*`` to 234 ps in the functional
+       mode at both grades, which leaves 483 ps inside the block at the fast
+       grade (``doc/plan.rst``, Port budgets).
+     - sign-off's sdc and slack checks at both grades (run 023)
+   * - DR-28
+     - The macro models expire read data a fixed time after the edge that
+       produced it. One core period of the fast grade, 833.3 ps, would turn
+       the data unknown before the standard grade's next edge at 937.5 ps,
+       and the bench would fail a correct design at the standard grade; two
+       periods of the standard grade, 1,875 ps, would let a fast-grade
+       consumer read two edges late unseen.
+     - medium
+     - 1.2 ns, between 937.5 ps and 1,666.7 ps: data read at an edge is
+       known at the next edge at both grades and unknown at the one after.
+     - the bench at both grades, and the fault
+       ``tests/faults/late_tag_read.patch`` (the return's tag stage reads
+       the bank in every cycle that it waits), which fails the bench at
+       both grades: the workload and ``cases`` runs stop on the watchdog
 
 One finding was not taken: that the kit has no two-port 64 x 64 memory.
 ``fakeregfile_64x64`` has separate read and write ports, so the plan keeps

@@ -3,8 +3,18 @@ Mangalore-BIN integration
 
 ``mangalore_bin`` is one flat ASAP7 hard macro with four ``fakeram_256x64``
 cache banks and four ``fakeregfile_64x64`` corner-turn register files inside.
-It runs on ``clk`` at 937.5 ps (1066.7 MHz) and on ``cfg_clk`` at 5.0 ns, and
-every port of an interface is registered at the block edge. The function,
+It has two speed grades on one layout: ``clk`` at 833.3 ps (1200 MHz) for
+the fast grade and at 937.5 ps (1066.7 MHz) for the standard grade, and
+``cfg_clk`` at 5.0 ns in both. Every port of an interface is registered at
+the block edge.
+
+A top that runs the block at 1200 MHz, beside an LPDDR5X-9600 channel, takes
+the fast grade's constraints, ``mangalore_bin_func_fast_ss.sdc`` and
+``mangalore_bin_func_fast_ff.sdc``; a top at 1066.7 MHz takes the standard
+grade's, ``mangalore_bin_func_standard_*.sdc``. The external port delays are
+the same in both; only the period and the bounds of the crossings and resets
+differ. The Liberty models, the abstract, the netlists and the parasitics
+serve both grades, since they carry no period. The function,
 ports and registers are defined in the Mangalore-BIN specification and the
 Mangalore-BIN interface description.
 
@@ -169,7 +179,8 @@ the reset synchronously on a timed edge.
      - the logic runs again from the fifth rising edge of its clock
 
 The path from each reset pin to the clear pins of its synchroniser is bounded
-by 937.5 ps and has no hold check. In test mode the synchronisers pass both
+by one core period, 833.3 ps at the fast grade and 937.5 ps at the standard
+grade, and has no hold check. In test mode the synchronisers pass both
 reset inputs straight through.
 
 The memory port and the shader cluster's interface belong to the GPU core's
@@ -492,10 +503,12 @@ committed.
        fast corner with minimum RC, because the kit's extraction rules hold a
        single model, as in sign-off
    * - SDC
-     - stand-alone constraints of each mode (``func``, ``shift``) at each
-       corner (SS, FF), with the port delays as numbers against the clocks,
-       timed back against the block's own timing to within 1 ps
+     - stand-alone constraints of the functional mode of each grade
+       (``func_fast``, ``func_standard``) and of scan shift (``shift``) at
+       each corner (SS, FF), with the port delays as numbers against the
+       clocks, timed back against the block's own timing to within 1 ps
 
 The files are ``mangalore_bin.gds``, ``.lef``, ``_ss.lib``, ``_ff.lib``,
-``.v``, ``_pg.v``, ``.spef`` and ``mangalore_bin_MODE_CORNER.sdc``, with a
-``README.txt`` that describes them.
+``.v``, ``_pg.v``, ``.spef`` and ``mangalore_bin_MODE_CORNER.sdc``, where
+MODE is ``func_fast``, ``func_standard`` or ``shift``, with a ``README.txt``
+that describes them.

@@ -10,6 +10,18 @@ belongs to someone else can be checked read-only::
 
     make own-checks BUILD=/path/to/build CHECKS_OUT=/path/to/own/folder
 
+The block has two speed grades on one layout, the fast grade at 833.3 ps and
+the standard grade at 937.5 ps. The simulation checks (``four-state``,
+``latency``, ``peak``, ``relock`` and ``macro-clock``) run at each grade's
+period, which the grade's design description gives (``design_fast.json`` and
+``design.json``), since the SRAM models' read data expires a fixed 1.2 ns
+after its edge; ``make own-checks`` lists them as ``latency@fast``,
+``latency@standard`` and so on, and writes each below
+``$(CHECKS_OUT)/GRADE``. A single one runs at the standard grade with
+``make latency CHECK_GRADE=standard``; the fast grade is the default. The
+layout checks (``scan-shift``, ``targets`` and ``clock``) don't depend on the
+period and run once.
+
 Every check also runs alone as a make target. A check fails when it cannot
 run: a missing database, netlist or chain list, a simulator crash, a run that
 prints no verdict or a line that cannot be read is a failure, never a pass.
@@ -448,6 +460,21 @@ measured here.
 
 Checks of the sign-off command
 ------------------------------
+
+``make signoff`` runs the whole sign-off once for each grade, one after the
+other (two runs side by side need more than the machine's 47 GB), each with
+``-D grade=GRADE -D design=FILE -D period_ps=PERIOD``: the grade names the
+run (``mangalore_bin-fast``, ``mangalore_bin-standard``) and its rows in
+``runs/signoff.csv``, the design description gives the bench its clock, and
+the period reaches the functional constraints. The energy per cycle on the
+workload, ``power_mw * period_ns``, is a goal of the project's configuration
+at both grades: at most 46.875 pJ, which is release 1.1's 50 mW at 937.5 ps.
+
+A consumer that takes macro read data later than the cycle after its read
+must fail the bench: the SRAM models turn read data unknown 1.2 ns after the
+edge that produced it, unless another read edge came, and the sign-off
+fault ``tests/faults/late_tag_read.patch`` makes the return's tag stage read
+the bank in every cycle that it waits (design review, DR-22 and DR-28).
 
 The ``signoff`` command makes all other checks, and the project writes no
 copy, wrapper or test of them: the bench on the RTL and the netlists,

@@ -169,9 +169,10 @@ fresh build folder, ``make gds`` at four threads.
 
 A sign-off run of the trial's final layout at the fast grade
 (``--only slack,clocks,electrical,power,goals -j 4``) passed slack, 45 of 45
-items, and electrical, 13 of 13, in 24 minutes beside other jobs; it was
-stopped before its clocks and power checks ended, to leave the machine to
-run 023.
+items, and electrical, 13 of 13, in 24 minutes beside other jobs: setup
++26.3 ps at SS and hold +13.4 ps at FF in the functional mode, read from its
+reports. It was stopped before its clocks and power checks ended, to leave
+the machine to run 023.
 
 .. list-table:: Classes at global route (worst slack, endpoints), release 1.1's flow at 833.3 ps
    :header-rows: 1

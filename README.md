@@ -93,14 +93,15 @@ Open or not judged:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date and the bench with coverage and mutants through sign-off's function checks, side by side with synthesis, placement with its checks, equivalence of the placed netlist with the RTL and the early sign-off checks of the placed design |
+| `make ci` | the test command: model tests, cases up to date and the bench with coverage and mutants through sign-off's function checks at the fast grade and the bench at the standard grade, side by side with synthesis, placement with its checks, equivalence of the placed netlist with the RTL and the early sign-off checks of the placed design at the fast grade |
 | `make` | synthesis, layout to GDS (with the post-route ECO stage), the clock report and the block's views into `build/` |
 | `make handoff` | the hand-off files into `build/handoff/` (below), with the stand-alone constraints timed back against the block's own timing |
 | `make views-check` | the abstract and the timing models read into a small top, timed at SS and FF against the block's own boundary timing |
 | `make model` | the protocol models of the position cache (outside CI, about three minutes) |
-| `make signoff` | the layout rebuilt to GDS, the whole sign-off run and the project's own checks (`doc/verification.rst`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make release` | the layout rebuilt to GDS, the whole sign-off run with `--record` (renewing `runs/signoff.csv`) and the own checks, then the release bars and `make handoff` on the same build |
+| `make signoff` | the layout rebuilt to GDS, the whole sign-off run of the fast grade and then of the standard grade, and the project's own checks, the simulations at both periods (`doc/verification.rst`); `SIGNOFF_ARGS=--record` renews both grades' rows of `runs/signoff.csv` |
+| `make release` | the layout rebuilt to GDS, the release bars of the fast and then the standard grade, which compare with the record that the candidate's whole runs wrote, the own checks and `make handoff`, on the same build |
 | `make cells` | cells by kind after synthesis and in the final layout |
+| `make path-classes` | setup paths at the slow corner by class (unit, port group, macro, clock gate), on the final layout or on another stage (`PATHS_STAGE`, `PATHS_WIRES=global_routing`) |
 | `make power-groups` | the power of a whole sign-off run by cell group and by unit, with free-running and gated flops apart (Verification, section Power by group) |
 | `make pin-currents` | the current through each M9 supply pin of `VDD` and `VSS` from the static drop analysis of a whole sign-off run (Verification, section Current per supply pin) |
 
