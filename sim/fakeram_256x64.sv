@@ -13,7 +13,9 @@ module fakeram_256x64 (
   // unless a later read edge came first. 1.2 ns lies between one core period of the standard
   // grade (937.5 ps) and two of the fast grade (1,666.7 ps), so at either grade a consumer that
   // takes read data in the cycle after its read sees it, and one that takes it later sees X.
-  localparam realtime READ_VALID = 1.2ns;
+  // The time is in the bench's unit of 1 ns; it is a plain number, since the tools that read
+  // these models as boxes take no time literal.
+  localparam real READ_VALID_NS = 1.2;
   int unsigned read_edges = 0;
 
   always @(posedge clk) begin
@@ -26,7 +28,7 @@ module fakeram_256x64 (
       fork
         begin
           automatic int unsigned edge_number = read_edges;
-          #(READ_VALID);
+          #(READ_VALID_NS);
           if (read_edges == edge_number) begin
             rd_out <= 'x;
           end
