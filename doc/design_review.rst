@@ -377,8 +377,11 @@ runs and the simulation models.
        known at the next edge at both grades and unknown at the one after.
      - the bench at both grades, and the fault
        ``tests/faults/late_tag_read.patch`` (the return's tag stage reads
-       the bank in every cycle that it waits), which fails the bench at
-       both grades: the workload and ``cases`` runs stop on the watchdog
+       the bank in every cycle that it waits). In the four-state simulator
+       the workload and ``cases`` runs stop on the watchdog at both grades.
+       Sign-off's fault check, a two-state run, catches it only by rates
+       (run 023): the workload at 0.496 against 0.5 and the peak run at
+       0.827 against 0.93 at the fast grade, with every data check passing
 
 One finding was not taken: that the kit has no two-port 64 x 64 memory.
 ``fakeregfile_64x64`` has separate read and write ports, so the plan keeps

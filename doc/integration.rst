@@ -137,15 +137,16 @@ arrival at each sink, on extracted wires, so the derates cancel.
      - skew (ps)
      - mean (ps)
    * - SS, 0.63 V, 100 C
-     - 265.6 to 284.6
-     - 19.0
-     - 276.2
+     - 250.5 to 274.3
+     - 23.8
+     - 262.3
    * - FF, 0.77 V, 0 C
-     - 164.1 to 184.0
-     - 20.0
-     - 175.5
+     - 158.8 to 179.5
+     - 20.7
+     - 169.6
 
-The figures are of run 021, release 1.1 (``make clock``). The macro clock
+The figures are of run 023, the release 1.2 candidate (``make clock``), and
+serve both grades, since the tree does not depend on the period. The macro clock
 pins hang behind their clock gates and arrive within the registers' spread. The mean is over the 21,219
 register and 12 macro clock pins of ``clk``.
 
@@ -271,10 +272,10 @@ differ by at most one flip-flop. The clock gates take their test enable from
      - run
    * - chain lengths
      - 1,331 flip-flops (chains 0 to 10), 1,330 (chains 11 to 15)
-     - run 021
+     - run 023
    * - shift through all chains in the four-state simulator
      - pass, 64 bits on each chain
-     - run 021
+     - run 023
 
 A chain inverts its data once for every flip-flop, because the kit's scan
 flip-flop has only an inverted output, and once for every inverter that
@@ -367,7 +368,7 @@ which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
 every M9 pin held at the supply, so the rest is the budget for the top's grid
 from its supply to the worst of these pins.
 
-.. list-table:: Static drop at 40.35 mW, typical corner, workload run (run 021)
+.. list-table:: Static drop at the fast grade's 43.35 mW, typical corner, workload run (run 023)
    :header-rows: 1
 
    * - rail
@@ -376,19 +377,22 @@ from its supply to the worst of these pins.
      - left for the top's grid
    * - ``VDD``
      - 2 %, 14 mV
-     - 0.69 % (4.8 mV)
-     - 1.31 % (9.2 mV)
+     - 0.70 % (4.9 mV)
+     - 1.30 % (9.1 mV)
    * - ``VSS``
      - 2 %, 14 mV
-     - 0.77 % (5.4 mV)
-     - 1.23 % (8.6 mV)
+     - 0.78 % (5.4 mV)
+     - 1.22 % (8.6 mV)
 
-The block draws 57.64 mA on each rail at that power, 1.28 mA per pin on
-average, and at most 5.65 mA on a ``VDD`` pin (pin 37 from the west, at
-x = 204.56 um) and 5.66 mA on a ``VSS`` pin (pin 38). The pin currents are
-those of sign-off's drop analysis, with every pin held at the supply
-(``make pin-currents``, run 021). Release 1.0 drew 107.33 mA, with up to
-20.1 mA on the pins over the corner-turn files.
+The drop is that of the fast grade, whose power is the higher of the two;
+the standard grade draws less on the same grid. The block draws 61.93 mA on
+each rail at 43.35 mW, 1.38 mA per pin on average, and at most 5.82 mA on a
+``VDD`` pin (pin 37 from the west, at x = 204.56 um) and 5.84 mA on a
+``VSS`` pin (pin 38, at x = 207.36 um). The pin currents are those of
+sign-off's drop analysis, with every pin held at the supply (``make
+pin-currents``, run 023). Release 1.1 drew 57.64 mA at 937.5 ps, with at
+most 5.66 mA on a pin, and release 1.0 107.33 mA, with up to 20.1 mA on the
+pins over the corner-turn files.
 
 Rates
 -----
@@ -399,29 +403,48 @@ latency, and whose shader cluster returns positions 24 to 96 cycles after the
 request. The specification requires 0.5 triangles a cycle on the indexed-mesh
 workload with 16-bit indices.
 
-.. list-table:: Rates (runs 018 and 021, equal)
+.. list-table:: Rates at both grades (run 023; the standard grade's equal those of runs 018 and 021)
    :header-rows: 1
 
    * - workload
      - bench run
-     - triangles a cycle
+     - triangles a cycle, fast grade
+     - triangles a second at 1200 MHz
+     - triangles a cycle, standard grade
      - triangles a second at 1066.7 MHz
    * - indexed mesh, 16-bit indices
      - ``workload``
+     - 0.501
+     - 601.2 million
      - 0.503
      - 536.5 million
    * - indexed mesh, 32-bit indices
      - ``rates``
+     - 0.393
+     - 471.6 million
      - 0.395
      - 421.3 million
    * - a full-grid triangle in every batch of 64, 128 bins
      - ``rates``
      - 0.355
+     - 426.0 million
+     - 0.355
      - 378.7 million
    * - peak, a cache-resident mesh of single-window triangles
      - ``peak``
      - 1.000
+     - 1,200 million
+     - 1.000
      - 1,066.7 million
+
+The workload's rate counts its 3,040 triangles from the first index read
+to the last write: 6,069 core cycles at the fast grade and 6,049 at the
+standard grade (run 023). The bench's register port runs at 200 MHz at both
+grades, so the commands through it take more core cycles at the fast grade:
+the second draw's first index read comes 3,160 cycles after the first
+draw's at the fast grade and 3,150 at the standard grade. Where the other
+10 cycles go was not traced. At 0.501 the fast grade's workload rate is
+0.001 above the specification's 0.5.
 
 The workload reads 0.5002 to 0.5071 over seeds 1 to 8 (run 014), and its
 rate is set by the 64-entry triangle queue against the round trip of the
@@ -457,9 +480,10 @@ rest on them and are estimates:
 
    * - figure
      - what it rests on
-   * - power, 40.35 mW (run 021)
+   * - power, 43.35 mW at the fast grade and 40.56 mW at the standard
+       grade (run 023)
      - the macros' typical Liberty, plus 2.0 mW for each cache bank and
-       1.2 mW for each corner-turn file
+       1.2 mW for each corner-turn file, the same at both grades
    * - static drop
      - that power
    * - timing at SS and FF, and the block's Liberty models

@@ -475,6 +475,9 @@ must fail the bench: the SRAM models turn read data unknown 1.2 ns after the
 edge that produced it, unless another read edge came, and the sign-off
 fault ``tests/faults/late_tag_read.patch`` makes the return's tag stage read
 the bank in every cycle that it waits (design review, DR-22 and DR-28).
+Sign-off's bench is a two-state simulation, in which the expired data takes
+a value, and it catches that fault only by the rates of the workload and
+peak runs (run 023); the four-state simulator stops it on the watchdog.
 
 The ``signoff`` command makes all other checks, and the project writes no
 copy, wrapper or test of them: the bench on the RTL and the netlists,

@@ -230,14 +230,40 @@ um2.
      - 0
      - 16,236
      - ``021-release.rst``
+   * - 022
+     - 902a799
+     - release 1.1's flow at 833.3 ps to the final layout (flow's final
+       report); sign-off's slack and electrical checks at the fast grade
+       gave +26.3 ps and +13.4 ps
+     - +22.5
+     - 0
+     - +14.2
+     - 0
+     - not run
+     - 16,485
+     - ``022-fast-grade-trial.rst``
+   * - 023
+     - 6fdc660
+     - release 1.2 candidate, whole sign-off at the fast grade (figures
+       here) and the standard grade on one layout
+     - +20.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 16,286
+     - ``023-two-grades.rst``
 
-``signoff.csv`` holds the main figures of run 021, release 1.1, and was
-written by the whole sign-off run of ``make release`` with the sign-off
-command's ``--record`` option. The release bars of the same run compared
-their figures with it. It held run 015's figures until then, against which
-run 018's record check passed 20 of 20. The pictures ``place.png`` and
-``route.png`` are of run 021's layout, drawn by ``flow/picture.tcl`` as
-``make build/layout/place.png build/layout/route.png`` does, and
+``signoff.csv`` holds the main figures of run 023, the release 1.2
+candidate, under the names of its two variants, ``mangalore_bin-fast`` and
+``mangalore_bin-standard``, written by the whole sign-off run of each grade
+with the sign-off command's ``--record`` option; the release bars of
+release 1.2, not run yet, compare with them. Release 1.1's
+rows (run 021, name ``mangalore_bin``) were taken out with them, since no
+run of this configuration bears that name; commit fca6177 holds them. The
+pictures ``place.png`` and ``route.png`` are of run 021's layout, drawn by
+``flow/picture.tcl`` as ``make build/layout/place.png
+build/layout/route.png`` does, and
 ``drop_vdd.png`` (``scripts/drop_map.py``) is of run 009.
 
 CI time

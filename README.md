@@ -5,9 +5,13 @@ draw's index buffer over AXI, looks each vertex up in a 1,024-entry position
 cache, requests missing positions from the shader cluster, snaps the returned
 clip-space positions to signed 14.4 screen coordinates, sets up and culls each
 triangle, tests it against a grid of up to 128 bins and writes one visibility
-stream per bin. It is hardened as one flat ASAP7 macro at 1066.7 MHz
-(937.5 ps) with four 256 x 64 cache banks and four 64 x 64 corner-turn
-register files.
+stream per bin. It is hardened as one flat ASAP7 macro with four 256 x 64
+cache banks and four 64 x 64 corner-turn register files, and one layout
+serves two speed grades: the fast grade at 1200 MHz (833.3 ps), for a memory
+channel of LPDDR5X-9600, and the standard grade at the specification's
+1066.7 MHz (937.5 ps), for LPDDR5X-8533. Sign-off judges the layout at each
+grade in a run of its own (`signoff/mangalore_bin.toml`, `-D grade=fast` or
+`-D grade=standard`).
 
 ![routed layout](runs/route.png)
 
@@ -19,7 +23,14 @@ review, DR-14), the packed slot states that the rtl check's reader needed
 (run 012, proved equal), the corner turn and gather for the peak rate (DR-16,
 run 014), and the clock gates of release 1.1 (runs 019 and 020).
 
-Release 1.1 is commit fca6177. From a clean checkout with an empty build
+Release 1.2, the two speed grades, is in progress. Its candidate, the layout
+of commit 6fdc660, gives **SIGNOFF PASS** in the whole sign-off run of both
+grades, which wrote their figures to `runs/signoff.csv` (run 023): setup
++20.2 ps at SS and hold +13.2 ps at FF at the fast grade, +124.4 ps and
++13.2 ps at the standard grade. The release run from a clean checkout,
+the release bars of both grades, is not run yet.
+
+Release 1.1 is commit fca6177, at 937.5 ps only. From a clean checkout with an empty build
 folder (run 021), `make release` gives **SIGNOFF PASS** for the whole run,
 with 28 checks passed and six not applicable, the project's own checks pass,
 and the release bars give **SIGNOFF PASS** with 29 checks passed, the record
@@ -34,52 +45,60 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 019 reads release 1.0's power and cells again.
 
-| target (specification) | limit | release 1.0 (09acfd2, run 018) | release 1.1 (fca6177, run 021) |
-|---|---|---|---|
-| core clock | 937.5 ps | 937.5 ps | 937.5 ps |
-| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | +38.0 ps (sign-off) |
-| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) |
-| power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again |
-| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 |
-| latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late |
-| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | the same |
-| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 2.80 % of 96,532 cells |
-| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF (`make clock`) | 284.6 ps and 19.0 ps at SS, 184.0 ps and 20.0 ps at FF |
-| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (typical-only SRAM views) | 0.69 % VDD, 0.77 % VSS at 40.4 mW |
-| current per M9 supply pin | (no limit) | mean 2.385 mA, largest 20.1 mA (`make pin-currents`) | mean 1.281 mA, largest 5.66 mA |
-| DRC, LVS | clean | clean | clean |
-| placed cells | about 50,000 (estimate) | 109,189 standard cells (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` (`make cells`) | 96,532 (88,200 after synthesis) |
-| hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 |
-| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree |
-| mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 |
-| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) |
+| target (specification) | limit | release 1.0 (09acfd2, run 018) | release 1.1 (fca6177, run 021) | release 1.2 candidate (6fdc660, run 023): fast grade; standard grade |
+|---|---|---|---|---|
+| core clock | 937.5 ps; release 1.2 adds a fast grade at 833.3 ps | 937.5 ps | 937.5 ps | 833.3 ps; 937.5 ps, one layout |
+| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | +38.0 ps (sign-off) | +20.2 ps; +124.4 ps (sign-off), no failing endpoint |
+| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) | +13.2 ps at FF; +13.2 ps at FF (sign-off) |
+| power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW | 43.35 mW; 40.56 mW (release 1.2 bounds the energy instead, next row) |
+| energy per cycle on the workload, `power_mw * period_ns` (project goal for release 1.2) | at most 46.875 pJ at both grades | 70.43 pJ (computed from the power) | 37.83 pJ (computed from the power) | 36.13 pJ; 38.02 pJ (sign-off's goals check) |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355); 0.503 (0.395, 0.355); seed 1 only |
+| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 | 1.000; 1.000 |
+| latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late | 8 cycles, 625 triangles checked, none late; 8 cycles, 809, none late |
+| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final | same core; 49.80 % final |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | the same | the same |
+| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 2.80 % of 96,532 cells | 5.62 % of 94,257 cells |
+| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF (`make clock`) | 284.6 ps and 19.0 ps at SS, 184.0 ps and 20.0 ps at FF | 274.3 ps and 23.8 ps at SS, 179.5 ps and 20.7 ps at FF (one layout, the same at both grades) |
+| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (typical-only SRAM views) | 0.69 % VDD, 0.77 % VSS at 40.4 mW | 0.70 % VDD, 0.78 % VSS at the fast grade's 43.35 mW |
+| current per M9 supply pin | (no limit) | mean 2.385 mA, largest 20.1 mA (`make pin-currents`) | mean 1.281 mA, largest 5.66 mA | mean 1.376 mA, largest 5.84 mA at 43.35 mW |
+| DRC, LVS | clean | clean | clean | clean; clean |
+| placed cells | about 50,000 (estimate) | 109,189 standard cells (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` (`make cells`) | 96,532 (88,200 after synthesis) | 94,257 (87,589 after synthesis) |
+| hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 | 446 of 1,391 |
+| scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree | the same; shifted through after the restitch (`make scan-shift`) |
+| mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 | 28 of 30 and 20 of 20 at the fast grade; survivors 4 and 19 |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | @CI@ |
 
 ## Status
 
-Closed in run 021: every check of the sign-off command in the whole run and
-the release bars, and the project's scan shift, four-state, targets, latency,
-peak, relock, macro clock and clock checks. `signoff/pending` is empty. The
-power goal of at most 50 mW is a goal of the project's sign-off
-configuration, and the goals check passed.
+Release 1.2 candidate (run 023, the layout of 6fdc660): the whole sign-off
+run of each grade passed every check, with `--record`, and the project's
+scan shift, targets and clock checks and its four-state, latency, peak,
+relock and macro clock simulations at both periods passed. The energy per
+cycle of at most 46.875 pJ is a goal of the project's sign-off
+configuration, and the goals check passed at both grades. `signoff/pending`
+is empty. Release 1.1 closed in run 021.
 
 Open or not judged:
 
-- hold at FF is +12.1 ps, 1.5 ps below release 1.0, taken by the skew between
-  branches behind the inferred clock gates (`runs/021-release.rst`);
+- the release run of release 1.2 from a clean checkout, the release bars of
+  both grades against the record of run 023, is not run yet;
+- the fast grade's workload rate is 0.501, 0.001 above the bar, since the
+  register port's commands take more core cycles at 833.3 ps
+  (`doc/integration.rst`, Rates); other seeds were not run at either grade,
+  and release 1.0's seeds 1 to 8 gave 0.5002 to 0.5071 at 937.5 ps (run 014);
+- sign-off's bench, a two-state simulation, catches the late tag reader
+  (`tests/faults/late_tag_read.patch`) only by the rates of the workload and
+  peak runs; the four-state simulator stops it on the watchdog (run 023);
+- hold at FF is +13.2 ps at both grades, and flat timing in a top was 4 to
+  6 ps worse than a block alone on this kit;
 - the 2,048 slot states of the position cache stay on the free-running clock
   (about 2.5 mW), because gates in the RTL slowed its simulation five- to
   ninefold (run 020);
-- a placement repair trial removed 4,128 of release 1.0's 7,114 repair
-  buffers on its netlist but is not in release 1.1 (run 020);
-- the workload rate's margin is small: 0.503 at seed 1 and 0.5002 at the
-  worst of seeds 1 to 8 (run 014, not run again);
 - the power and drop figures rest on the typical-only SRAM views and are
-  estimates, and current density in the supply grid is not judged;
-- with the macro clocks gated, the SRAM models hold read data where they
-  turned it unknown before, so the bench sees less of a consumer that reads
-  late (design review, DR-22);
+  estimates; sign-off adds the specification's macro figures as a fixed
+  12.80 mW at both grades, and scaled to 1200 MHz they would make the fast
+  grade 44.95 mW and 37.46 pJ a cycle (run 023); current density in the
+  supply grid is not judged;
 - a generated M8 and M9 top mesh reaches none of the block's 90 M9 supply
   straps (run 011); Pad straps over the block with a grid of the block
   instance join all 90 in `make views-check`, but the drop in the top's grid
@@ -87,7 +106,9 @@ Open or not judged:
   (see `doc/integration.rst`);
 - mutants 4 and 19 survive, and `tb/README.rst` gives the reason why no port
   shows them; mutant 0 is caught only because the case `relock_second` uses
-  its slot (run 017).
+  its slot (run 017);
+- the scan ports keep their functional budget of 234 ps at both grades,
+  which the specification does not give (`doc/plan.rst`, Port budgets).
 
 ## Using the repository
 
