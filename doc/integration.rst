@@ -444,10 +444,14 @@ grades, so the commands through it take more core cycles at the fast grade:
 the second draw's first index read comes 3,160 cycles after the first
 draw's at the fast grade and 3,150 at the standard grade. Where the other
 10 cycles go was not traced. At 0.501 the fast grade's workload rate is
-0.001 above the specification's 0.5.
+0.001 above the specification's 0.5 at the bench's seed 1; over seeds 1 to
+8 it reads 0.4995 to 0.5069 at the fast grade, below 0.5 at seed 4, and
+0.5002 to 0.5071 at the standard grade (run 023). A top that needs 0.5
+triangles a cycle on such a workload at every seed has it at the standard
+grade only.
 
-The workload reads 0.5002 to 0.5071 over seeds 1 to 8 (run 014), and its
-rate is set by the 64-entry triangle queue against the round trip of the
+At the standard grade the workload reads 0.5002 to 0.5071 over seeds 1 to
+8 (runs 014 and 023), and its rate is set by the 64-entry triangle queue against the round trip of the
 positions, since the queue drains in order (run 013).
 
 The full-grid rate is limited by the memory channel. Such a batch needs 153

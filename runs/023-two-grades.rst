@@ -317,14 +317,63 @@ grade, and the worst is 8 cycles at both. Setup at the standard grade is
 +124.4 ps, 86.4 ps above release 1.1's +38.0 ps; hold at FF does not depend
 on the period and is 1.1 ps above release 1.1's.
 
+Workload seeds
+--------------
+
+Sign-off runs the workload at seed 1 only. After the whole runs, the bench
+binary that each grade's sign-off run had built was run with ``+test=workload
++seed=N`` for seeds 1 to 8 at its own period:
+
+.. list-table:: Workload rate by seed, triangles a cycle (3,040 triangles over the cycles from the first index read to the last write)
+   :header-rows: 1
+
+   * - seed
+     - fast grade, 833.3 ps
+     - standard grade, 937.5 ps
+   * - 1
+     - 0.5009 (6,069 cycles)
+     - 0.5026 (6,049 cycles)
+   * - 2
+     - 0.5012 (6,065 cycles)
+     - 0.5013 (6,064 cycles)
+   * - 3
+     - 0.5031 (6,043 cycles)
+     - 0.5019 (6,057 cycles)
+   * - 4
+     - 0.4995 (6,086 cycles), fails the bar
+     - 0.5056 (6,013 cycles)
+   * - 5
+     - 0.5031 (6,042 cycles)
+     - 0.5017 (6,060 cycles)
+   * - 6
+     - 0.5014 (6,063 cycles)
+     - 0.5071 (5,995 cycles)
+   * - 7
+     - 0.5069 (5,997 cycles)
+     - 0.5002 (6,078 cycles)
+   * - 8
+     - 0.5046 (6,025 cycles)
+     - 0.5053 (6,016 cycles)
+
+At the fast grade seed 4 fails the bench's rate check (0.4995, printed as
+0.500, below 0.5); every other run passes. At the standard grade all eight
+pass, the lowest 0.5002 at seed 7, the range of run 014 (0.5002 to 0.5071). With seed 4 the fast grade
+takes 3,193 cycles from the first draw's first index read to the second
+draw's (3,151 at the standard grade) and 2,893 for the second draw (2,862),
+so the draws themselves take longer in core cycles, not only the commands
+between them; the cause was not traced. The fast grade's sustained rate
+therefore meets the specification's 0.5 at the sign-off seed but not at
+every seed, and is listed as a miss below.
+
 Open items
 ----------
 
 - The release run from a clean checkout of the release commit, the release
   bars of both grades against this record and the hand-off from that build,
   is not run yet.
-- The fast grade's workload rate is 0.501, 0.001 above the bar; other seeds
-  were not run at either grade.
+- The fast grade's workload rate is 0.501 at the sign-off seed, 0.001
+  above the bar, and 0.4995 at seed 4, below it (above): a miss at the fast
+  grade that sign-off, running seed 1, does not see.
 - Sign-off's bench catches the late tag reader only by rates (above).
 - Hold at FF is +13.2 ps at both grades; flat timing in a top was 4 to 6 ps
   worse than a block alone on this kit, which leaves about 7 ps.

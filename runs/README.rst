@@ -269,12 +269,13 @@ build/layout/route.png`` does, and
 CI time
 -------
 
-``make ci`` ran in a fresh clone of commit fca6177 with an empty HOME,
-through ``.ci/run``, in 18 min 21 s (1,101 s), of which the steps took
-1,095 s. It ran beside the release run's whole sign-off (run 021), with the
-machine's load between 12 and 27 on 15 cores, so the figure is high by an
-amount that was not measured. The function checks run beside the flow, so
-the time is that of the slower lane.
+``make ci`` ran in a fresh clone of commit 8855730 with an empty HOME,
+through ``.ci/run``, in 17 min 56 s (1,076 s), of which the steps took
+1,065 s, with nothing else running on the machine. The function checks run
+beside the flow, so the time is that of the slower lane. Unlike release
+1.1's, the bench lane runs the function checks at the fast grade and the
+design and bench checks at the standard grade, and the early checks run at
+the fast grade.
 
 .. list-table::
    :header-rows: 1
@@ -287,27 +288,29 @@ the time is that of the slower lane.
      - 2
    * -
      - cases up to date
-     - 9
+     - 15
    * -
-     - bench, coverage and mutants, with the macro clock monitor's second
-       bench
-     - 1,084
+     - bench, coverage and mutants at the fast grade, design and bench at
+       the standard grade
+     - 1,048
    * - flow
-     - synthesis
-     - 65
+     - synthesis (high effort)
+     - 215
    * -
      - placement with its checks
-     - 123
+     - 170
    * -
      - equivalence of the placed netlist
-     - 71
+     - 81
    * -
-     - early sign-off checks
-     - 794
+     - early sign-off checks at the fast grade
+     - 514
 
-The bench lane (1,095 s) sets the time, and the flow lane took 1,053 s.
+The bench lane (1,065 s) sets the time, and the flow lane took 980 s.
 
-Earlier measurements: commit d8584f4 took 15 min 22 s
+Earlier measurements: commit fca6177 took 18 min 21 s (steps 1,095 s)
+beside the release run's whole sign-off (run 021), with the machine's load
+between 12 and 27 on 15 cores; commit d8584f4 took 15 min 22 s
 (steps 914 s, the early checks the slowest at 674 s), and commit 83976c4
 14 min 15 s (steps 844 s, the bench with coverage and mutants the slowest at
 757 s).

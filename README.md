@@ -28,7 +28,9 @@ of commit 6fdc660, gives **SIGNOFF PASS** in the whole sign-off run of both
 grades, which wrote their figures to `runs/signoff.csv` (run 023): setup
 +20.2 ps at SS and hold +13.2 ps at FF at the fast grade, +124.4 ps and
 +13.2 ps at the standard grade. The release run from a clean checkout,
-the release bars of both grades, is not run yet.
+the release bars of both grades, is not run yet. At the fast grade the
+workload's rate falls below 0.5 at one of eight seeds (0.4995 at seed 4),
+which sign-off, running seed 1, does not see (run 023, listed below).
 
 Release 1.1 is commit fca6177, at 937.5 ps only. From a clean checkout with an empty build
 folder (run 021), `make release` gives **SIGNOFF PASS** for the whole run,
@@ -52,7 +54,7 @@ release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 | hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) | +13.2 ps at FF; +13.2 ps at FF (sign-off) |
 | power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW | 43.35 mW; 40.56 mW (release 1.2 bounds the energy instead, next row) |
 | energy per cycle on the workload, `power_mw * period_ns` (project goal for release 1.2) | at most 46.875 pJ at both grades | 70.43 pJ (computed from the power) | 37.83 pJ (computed from the power) | 36.13 pJ; 38.02 pJ (sign-off's goals check) |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355); 0.503 (0.395, 0.355); seed 1 only |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355), but 0.4995 at seed 4 of seeds 1 to 8; 0.503 (0.395, 0.355), 0.5002 to 0.5071 over seeds 1 to 8 |
 | peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 | 1.000; 1.000 |
 | latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late | 8 cycles, 625 triangles checked, none late; 8 cycles, 809, none late |
 | outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final | same core; 49.80 % final |
@@ -66,7 +68,7 @@ release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 | hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 | 446 of 1,391 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree | the same; shifted through after the restitch (`make scan-shift`) |
 | mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 | 28 of 30 and 20 of 20 at the fast grade; survivors 4 and 19 |
-| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | @CI@ |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | 17 min 56 s in a fresh clone of 8855730, with nothing else running (`runs/README.rst`) |
 
 ## Status
 
@@ -82,10 +84,11 @@ Open or not judged:
 
 - the release run of release 1.2 from a clean checkout, the release bars of
   both grades against the record of run 023, is not run yet;
-- the fast grade's workload rate is 0.501, 0.001 above the bar, since the
-  register port's commands take more core cycles at 833.3 ps
-  (`doc/integration.rst`, Rates); other seeds were not run at either grade,
-  and release 1.0's seeds 1 to 8 gave 0.5002 to 0.5071 at 937.5 ps (run 014);
+- **miss at the fast grade:** the workload rate is 0.501 at seed 1, which
+  sign-off runs, but 0.4995 at seed 4, below the specification's 0.5; seeds
+  1 to 8 give 0.4995 to 0.5069 at 833.3 ps and 0.5002 to 0.5071 at 937.5 ps
+  (run 023, Workload seeds); the cause of the longer draws at the fast grade
+  was not traced;
 - sign-off's bench, a two-state simulation, catches the late tag reader
   (`tests/faults/late_tag_read.patch`) only by the rates of the workload and
   peak runs; the four-state simulator stops it on the watchdog (run 023);
