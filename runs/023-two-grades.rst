@@ -357,13 +357,16 @@ binary that each grade's sign-off run had built was run with ``+test=workload
 
 At the fast grade seed 4 fails the bench's rate check (0.4995, printed as
 0.500, below 0.5); every other run passes. At the standard grade all eight
-pass, the lowest 0.5002 at seed 7, the range of run 014 (0.5002 to 0.5071). With seed 4 the fast grade
-takes 3,193 cycles from the first draw's first index read to the second
-draw's (3,151 at the standard grade) and 2,893 for the second draw (2,862),
-so the draws themselves take longer in core cycles, not only the commands
-between them; the cause was not traced. The fast grade's sustained rate
-therefore meets the specification's 0.5 at the sign-off seed but not at
-every seed, and is listed as a miss below.
+pass, the lowest 0.5002 at seed 7, the range of run 014 (0.5002 to 0.5071).
+The means over the eight seeds are 0.5026 at the fast grade and 0.5032 at
+the standard grade, so the fast grade is not slower in core cycles by more
+than the spread between seeds. The bench's memory and shader latencies are
+drawn in core cycles, while its register port and resets run on the 200 MHz
+clock; the same seed therefore lines its draws up differently at the two
+periods, which would explain why the worst seed differs (reasoned, not
+traced). Either way the design's margin on the sustained rate is about zero
+at both grades: the fast grade meets the specification's 0.5 at the
+sign-off seed but not at every seed, and is listed as a miss below.
 
 Open items
 ----------

@@ -87,8 +87,9 @@ Open or not judged:
 - **miss at the fast grade:** the workload rate is 0.501 at seed 1, which
   sign-off runs, but 0.4995 at seed 4, below the specification's 0.5; seeds
   1 to 8 give 0.4995 to 0.5069 at 833.3 ps and 0.5002 to 0.5071 at 937.5 ps
-  (run 023, Workload seeds); the cause of the longer draws at the fast grade
-  was not traced;
+  (run 023, Workload seeds); the means over the seeds, 0.5026 and 0.5032,
+  differ less than the seeds do, so the margin is about zero at both
+  grades;
 - sign-off's bench, a two-state simulation, catches the late tag reader
   (`tests/faults/late_tag_read.patch`) only by the rates of the workload and
   peak runs; the four-state simulator stops it on the watchdog (run 023);
