@@ -328,7 +328,7 @@ counts for each net the pin shapes under M9 metal of the top's grid, and
 runs ``check_power_grid``. It fails unless all 45 straps of each net are
 joined and each net is one piece with a port of the top.
 
-.. list-table:: Supply join in the small top (``make views-check`` on the views of run 018)
+.. list-table:: Supply join in the small top (``make views-check`` on the views of runs 018 and 023, equal)
    :header-rows: 1
 
    * - net
@@ -502,8 +502,9 @@ of every segment but sets no limit on it.
 
 The Liberty models carry the block's 5 % derates in their setup and hold arcs
 only. Their clock-to-output arcs are nominal, so a top that does not derate
-the block's cells reads clock to output 12.8 to 31.9 ps early at SS and 6.5 to
-17.4 ps early at FF (run 011). The top must apply its own 5 % cell derates to
+the block's cells reads clock to output 15.8 to 30.7 ps early at SS and 8.3 to
+17.2 ps early at FF (``make views-check`` on the views of run 023's layout;
+12.8 to 31.9 ps and 6.5 to 17.4 ps in run 011). The top must apply its own 5 % cell derates to
 the block's arcs.
 
 Hand-off files

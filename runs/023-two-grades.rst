@@ -368,6 +368,31 @@ traced). Either way the design's margin on the sustained rate is about zero
 at both grades: the fast grade meets the specification's 0.5 at the
 sign-off seed but not at every seed, and is listed as a miss below.
 
+Hand-off on the candidate
+-------------------------
+
+``make handoff`` and ``make views-check`` on the same build, after the
+sign-off runs, both exit 0. The stand-alone constraints of the six cases
+read back within the tolerance of 1 ps against the block's own timing:
+
+::
+
+   func_fast_ss: setup +21.481 against +21.481 ps, hold +31.849 against +31.849 ps, largest port difference 0.000 ps (m_axi_awaddr[32] slack_min_rise)
+   func_fast_ff: setup +169.503 against +169.503 ps, hold +15.065 against +15.065 ps, largest port difference 0.000 ps (reg_rdata[26] slack_max_rise)
+   func_standard_ss: setup +125.681 against +125.681 ps, hold +31.849 against +31.849 ps, largest port difference 0.000 ps (m_axi_awaddr[32] slack_min_rise)
+   func_standard_ff: setup +273.703 against +273.703 ps, hold +15.065 against +15.065 ps, largest port difference 0.000 ps (reg_rdata[26] slack_max_rise)
+   shift_ss: setup +6623.303 against +6623.303 ps, hold +31.849 against +31.849 ps, largest port difference 0.000 ps (reg_rdata[12] slack_max_rise)
+   shift_ff: setup +7029.808 against +7029.808 ps, hold +15.065 against +15.065 ps, largest port difference 0.000 ps (draw_ready slack_max_rise)
+   handoff constraints: 6 passed, 0 failed (tolerance 1 ps)
+
+The flow's own timing of the hand-off reads hold 1.9 ps better at FF than
+sign-off (+15.1 against +13.2 ps). In the small top of ``make
+views-check`` all 45 pin shapes of each supply net are joined, and the
+Liberty models' nominal clock-to-output arcs read 15.8 to 30.7 ps early at
+SS and 8.3 to 17.2 ps early at FF without the top's derates. The hand-off
+files of release 1.2 come from the release run's build and are not listed
+here.
+
 Open items
 ----------
 
