@@ -199,10 +199,10 @@ arrays of three.
      - 1, 2, 38
      - to ``ifc``
      - a return for an overflow entry
-   * - ``return_accepted``
-     - 1
+   * - ``return_completions``
+     - 2
      - to ``ifc``
-     - a return was taken from ``xform``
+     - requests completed in the cycle, by a slot write or an overflow fill
    * - ``returns_busy``
      - 1
      - to ``ifc``

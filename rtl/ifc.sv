@@ -66,7 +66,7 @@ module ifc (
   input  logic [37:0]  overflow_fill_position,
   input  logic         return_lock,
   input  logic [9:0]   return_lock_slot,
-  input  logic         return_accepted,
+  input  logic [1:0]   return_completions,
   input  logic         returns_busy
 );
 
@@ -1102,7 +1102,7 @@ module ifc (
         request_read <= request_read + 3'd1;
       end
       request_count <= request_count + 4'(request_pushes) - 4'(request_take);
-      outstanding <= outstanding + 11'(request_pushes) - 11'(return_accepted);
+      outstanding <= outstanding + 11'(request_pushes) - 11'(return_completions);
       if (request_take) begin
         vreq_valid <= 1'b1;
       end else if (vreq_ready) begin

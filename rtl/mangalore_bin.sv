@@ -254,7 +254,7 @@ module mangalore_bin #(
   logic [37:0] overflow_fill_position;
   logic        return_lock;
   logic [9:0]  return_lock_slot;
-  logic        return_accepted;
+  logic [1:0]  return_completions;
   logic        returns_busy;
 
   ifc u_ifc (
@@ -319,7 +319,7 @@ module mangalore_bin #(
     .overflow_fill_position (overflow_fill_position),
     .return_lock            (return_lock),
     .return_lock_slot       (return_lock_slot),
-    .return_accepted        (return_accepted),
+    .return_completions     (return_completions),
     .returns_busy           (returns_busy)
   );
 
@@ -356,7 +356,7 @@ module mangalore_bin #(
     .overflow_fill_position (overflow_fill_position),
     .return_lock            (return_lock),
     .return_lock_slot       (return_lock_slot),
-    .return_accepted        (return_accepted),
+    .return_completions     (return_completions),
     .returns_busy           (returns_busy)
   );
 

@@ -35,7 +35,7 @@ module pcache (
   output logic [37:0] overflow_fill_position,
   output logic        return_lock,
   output logic [9:0]  return_lock_slot,
-  output logic        return_accepted,
+  output logic [1:0]  return_completions,
   output logic        returns_busy
 );
 
@@ -300,7 +300,9 @@ module pcache (
 
   assign return_lock = write_granted;
   assign return_lock_slot = write_slot;
-  assign return_accepted = xf_valid && xf_ready;
+  // Only a slot write or an overflow fill completes a request, so dropped returns are not
+  // counted. Both can happen in one cycle.
+  assign return_completions = 2'(write_granted) + 2'(overflow_fill);
   assign returns_busy = read_valid || tag_valid || write_valid;
 
   always_ff @(posedge clk) begin

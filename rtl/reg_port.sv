@@ -34,7 +34,8 @@ module reg_port (
   logic        acknowledge_level;
 
   // The request level stays up until reg_req falls. A core reset meanwhile drops reg_ack,
-  // and the access is performed again once the core leaves reset.
+  // and the access is performed again once the core leaves reset. reg_ack rises only while
+  // reg_req is high, so an acknowledge that returns after the request fell is not seen.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       request_seen <= 1'b0;
@@ -43,12 +44,14 @@ module reg_port (
     end else begin
       request_seen <= reg_req;
       request_level <= request_seen && (request_level || !acknowledge_seen);
-      reg_ack <= request_level && request_seen && acknowledge_seen;
+      reg_ack <= request_level && request_seen && acknowledge_seen && (reg_ack || reg_req);
     end
   end
 
+  // A reset can drop reg_ack while request_seen is still high, and the next request may then
+  // follow after one low cycle, so the held access loads whenever the request level is low.
   always_ff @(posedge cfg_clk) begin
-    if (!request_seen && !request_level) begin
+    if (!request_level) begin
       held_we <= reg_we;
       held_addr <= reg_addr[11:2];
       held_wdata <= reg_wdata;
@@ -59,7 +62,7 @@ module reg_port (
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       reg_rdata <= 32'd0;
-    end else if (request_level && request_seen && acknowledge_seen && !reg_ack) begin
+    end else if (request_level && request_seen && acknowledge_seen && reg_req && !reg_ack) begin
       reg_rdata <= read_data;
     end
   end
