@@ -193,15 +193,22 @@ are low, from the third rising edge of ``clk`` after ``rst_n`` falls. In the
 two cycles before, the block runs on, and the partners, being in reset
 themselves, must present no transfer.
 
-On the register port, ``reg_ack`` falls within four ``cfg_clk`` cycles of the
-start of a core reset and stays low until the core has left reset. An
-acknowledge seen in those cycles belongs to an access performed before the
-reset. A request that is pending during a core reset is performed once the
-core leaves reset, also when it had been performed before. A reset of
-``cfg_rst_n`` alone clears only the port's front end. An access that the
-core has already performed then completes without an acknowledge, and one
-that the core has not yet seen is dropped. Register contents and traffic are
-not affected.
+On the register port, a core reset with ``rst_n`` low for at least 2.5 ns
+takes ``reg_ack`` down at both grades, because the acknowledge level is then
+low for at least 5.6 ns, 0.6 ns more than a ``cfg_clk`` period. ``reg_ack``
+then falls within four ``cfg_clk`` cycles of the start of the reset and stays
+low until the core has left reset. An acknowledge seen in those cycles belongs
+to an access performed before the reset. After a shorter reset ``reg_ack`` may
+stay high, and the access is performed again. A request is pending while
+``reg_req`` is high. A request that is pending during a core reset is
+performed once the core leaves reset, also when it had been performed before.
+A write whose ``reg_req`` falls while the core is in reset may or may not be
+performed again. A reset of ``cfg_rst_n`` alone clears only the port's front
+end. An access that the core has already performed then completes without an
+acknowledge, and one that the core has not yet seen is dropped. Register
+contents and traffic are not affected. The requester raises no request from
+the fall of ``cfg_rst_n`` until the third rising edge of ``cfg_clk`` after
+it. An acknowledge before then belongs to the access that the reset cut off.
 
 Port timing
 -----------
@@ -430,12 +437,18 @@ workload with 16-bit indices.
      - 426.0 million
      - 0.355
      - 378.7 million
-   * - peak, a cache-resident mesh of single-window triangles
+   * - peak, cache-resident single-window triangles whose lookups never meet a
+       gather in their bank
      - ``peak``
      - 1.000
      - 1,200 million
      - 1.000
      - 1,066.7 million
+
+The peak of one triangle a cycle holds for triangles that take the lookup's
+bypass, or whose lookups never meet a gather in their bank, as in the
+``peak`` case (specification, section Position cache). Other cache-resident
+streams place fewer triangles a cycle, and no rate is given for them here.
 
 The workload's rate counts its 3,040 triangles from the first index read
 to the last write: 6,069 core cycles at the fast grade and 6,049 at the

@@ -293,7 +293,19 @@ except ``ID``.
      - triangles placed in the current frame, or the last one when idle
 
 ``busy`` is high from the acceptance of a DRAW or END_FRAME until its frame has
-completed. ``overflow``, ``axi_error``, ``bad_descriptor`` and
+completed. ``FRAME_COUNT`` increments, and ``busy`` falls unless another frame
+is waiting, no earlier than the third rising edge of ``clk`` after the edge
+that takes the frame's last write response. The delay beyond that is free,
+because the packer still reads the words of the frame that are not written,
+and it is longest where the frame's last words are dropped at the pointer
+limit. ``axi_error`` is set at the second rising edge of ``clk`` after the
+edge that takes the faulty R beat or B response. The time from a reserved
+descriptor's handshake to ``bad_descriptor``, from a dropped return's
+handshake to ``protocol_error``, and from a batch's last triangle to
+``overflow`` is free, because each waits behind the descriptors, returns or
+batches ahead of it.
+
+``overflow``, ``axi_error``, ``bad_descriptor`` and
 ``protocol_error`` are sticky and are cleared when a frame begins.
 ``TRIANGLE_COUNT`` restarts at 0 when a frame begins.
 

@@ -67,7 +67,7 @@ takes effect at the next frame. Triangles of a frame are numbered from 0 in
 the order of the draws and, within a draw, in index-buffer order. Every
 triangle takes a number, including culled ones. An END_FRAME writes the
 partial batch, waits for every write response of the frame, then increments
-``FRAME_COUNT``. A DRAW that would begin a new frame is held on the draw port
+``FRAME_COUNT``. A DRAW or END_FRAME that would begin a new frame is held on the draw port
 (``draw_ready`` low) until the previous frame has completed. An END_FRAME with
 no DRAW before it still completes a frame and counts it.
 
@@ -80,8 +80,8 @@ that holds index 0 and ending at the beat that holds index 3N - 1. Indices
 outside the draw in the first and last beats are ignored. At most 24 beats are
 in flight or buffered; a read is issued only when its beat has a reserved
 place in the index buffer. The next draw's reads may start as soon as the last
-beat of the current draw has been requested. R beats are taken in order. A
-response with RRESP other than OKAY, RID other than 0 or RLAST low sets
+beat of the current draw has been requested. R beats are taken in order. Indices are
+little-endian, and index addresses wrap modulo 2^40. A response with RRESP other than OKAY, RID other than 0 or RLAST low sets
 ``STATUS.axi_error``; its data is used as delivered.
 
 Position cache
@@ -155,11 +155,13 @@ triangle's registers. Both reuse registers are cleared at every draw boundary.
 Triangles leave the lookup in order through a 64-entry queue. The gather takes
 the head triangle once each of its vertices is valid, reads its positions
 (entries from the banks, overflow entries from flip-flops) and passes it on. A
-triangle whose three vertices all hit in the cycle of their lookup reads, with
-the queue empty and the triangle register towards setup free, takes its
-positions from the lookup read itself and does not enter the queue. A triangle
-whose lookup reads were split over several cycles by bank conflicts goes
-through the queue. For a triangle from the queue, ``tri_stamp`` is the cycle of
+triangle takes its positions from its own lookup reads, without entering the
+queue, when every lookup read is granted in its first cycle and hits, no
+vertex needs an overflow entry, no triangle is queued or being gathered, and
+the triangle register towards setup is free. Otherwise it goes through the
+queue, and so does each following triangle until the lookup pauses long
+enough for the queue to drain. On the queue path a lookup that meets a gather
+in its bank waits a cycle. For a triangle from the queue, ``tri_stamp`` is the cycle of
 its gather read.
 
 A returning position with tag s below 1024 first reads entry s, which must be
@@ -369,19 +371,27 @@ port. While the core is in reset ``draw_ready``, ``pret_ready``, ``vreq_valid``,
 ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
 ``m_axi_bready`` are low, from the third rising edge of ``clk`` after ``rst_n``
 falls. In the two cycles before, the block runs on, and its partners, which
-share the reset, present no transfer. ``reg_ack``
-falls within four ``cfg_clk`` cycles of the start of a core reset, because the
-acknowledge level crosses a synchroniser, and stays low until the core has left
-reset; an acknowledge seen in those cycles belongs to an access performed
-before the reset. The memory NoC port and the shader
-cluster's interface belong to the GPU core's reset domain: they are reset with
-``rst_n`` and abandon their outstanding transfers. A register request that is
+share the reset, present no transfer. A core
+reset with ``rst_n`` low for at least 2.5 ns takes ``reg_ack`` down at both
+grades. The acknowledge level is then low for at least 5.6 ns (six periods of
+937.5 ps, seven of 833.3 ps), which leaves 0.6 ns beyond a ``cfg_clk`` period
+for the synchroniser's first flip-flop. ``reg_ack`` then falls within four
+``cfg_clk`` cycles of the start of the reset and stays low until the core has
+left reset. An acknowledge seen in those cycles belongs to an access performed
+before the reset. After a shorter reset ``reg_ack`` may stay high. The memory
+NoC port and the shader cluster's interface belong to the GPU core's reset
+domain: they are reset with ``rst_n`` and abandon their outstanding transfers.
+A register request is pending while ``reg_req`` is high. A request that is
 pending during a core reset is performed once the core leaves reset, also when
-the core had performed it before the reset.
+the core had performed it before the reset. A write whose ``reg_req`` falls
+while the core is in reset may or may not be performed again.
 
 A configuration reset (``cfg_rst_n``) alone clears only the register port's
 front end. An access that the core has already performed then completes
 without an acknowledge, and one that the core has not yet seen is dropped.
+The requester raises no request from the fall of ``cfg_rst_n`` until the third
+rising edge of ``cfg_clk`` after it. An acknowledge before then belongs to the
+access that the reset cut off.
 Register contents and traffic are not affected.
 
 Outside reset every valid is held until its handshake, as AXI requires.

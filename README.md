@@ -55,7 +55,7 @@ release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 | power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW | 43.35 mW; 40.56 mW (release 1.2 bounds the energy instead, next row) |
 | energy per cycle on the workload, `power_mw * period_ns` (project goal for release 1.2) | at most 46.875 pJ at both grades | 70.43 pJ (computed from the power) | 37.83 pJ (computed from the power) | 36.13 pJ; 38.02 pJ (sign-off's goals check) |
 | sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355), but 0.4995 at seed 4 of seeds 1 to 8; 0.503 (0.395, 0.355), 0.5002 to 0.5071 over seeds 1 to 8 |
-| peak rate | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 | 1.000; 1.000 |
+| peak rate, on cache-resident single-window triangles whose lookups never meet a gather in their bank (`peak` case) | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 | 1.000; 1.000 |
 | latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late | 8 cycles, 625 triangles checked, none late; 8 cycles, 809, none late |
 | outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final | same core; 49.80 % final |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | the same | the same |
