@@ -69,6 +69,7 @@
       "+test=frame_end",
       "+test=core_reset +seed=3",
       "+test=cfg_reset +seed=4",
+      "+test=register_reset",
       "+test=registers",
       "+test=errors",
       "+test=latency"

@@ -1381,6 +1381,258 @@ module mangalore_bin_tb;
       end
   endtask
 
+  // register handshakes that meet a core reset
+  localparam bit [31:0] FIRST_DATA = 32'h0000_3A3A;
+  localparam bit [31:0] SECOND_DATA = 32'h0000_1B1B;
+  localparam int        SWEEP_TIMEOUT_EDGES = 64;
+  localparam int        ACK_FALL_EDGES = 6;
+  localparam int        STRAY_WATCH_EDGES = 16;
+
+  bit          reset_pulse_running = 0;
+  bit          reset_pulse_started = 0;
+  int unsigned sweep_points [4] = '{0, 0, 0, 0};
+  int unsigned sweep_failed [4] = '{0, 0, 0, 0};
+  int unsigned sweep_met [4] = '{0, 0, 0, 0};
+
+  // rst_n falls at any time, and rises a quarter period after a core edge as the models expect
+  task automatic pulse_core_reset(realtime delay, int cycles);
+    reset_pulse_running = 1;
+    reset_pulse_started = 0;
+    #(delay);
+    rst_n = 0;
+    reset_pulse_started = 1;
+    for (int i = 0; i < 1024; i++)
+      register_shadow[i] = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    reset_pulse_running = 0;
+  endtask
+
+  // edges until reg_ack is seen at the level, or 0 when it is not seen within the limit
+  task automatic wait_acknowledge(logic level, int limit, output int edges);
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (reg_ack !== level && edges < limit);
+    if (reg_ack !== level)
+      edges = 0;
+  endtask
+
+  task automatic raise_request(bit write, bit [11:0] address, bit [31:0] data);
+    #(DRIVE_DELAY);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+  endtask
+
+  task automatic lower_request();
+    #(DRIVE_DELAY);
+    reg_req = 0;
+  endtask
+
+  // a point ends with the request low, the core out of reset and reg_ack low
+  task automatic end_point(output string fault);
+    int edges;
+    fault = "";
+    if (reg_req !== 1'b0) begin
+      @(posedge cfg_clk);
+      lower_request();
+    end
+    wait (!reset_pulse_running);
+    wait_acknowledge(0, SWEEP_TIMEOUT_EDGES, edges);
+    if (edges == 0)
+      fault = "reg_ack stayed high at the end";
+  endtask
+
+  // A may be performed again after the reset, with its own data
+  task automatic check_first_write(inout string fault);
+    bit [31:0] value;
+    register_read(SCALE_Y, value);
+    if (fault == "" && value !== 32'h0 && value !== FIRST_DATA)
+      fault = $sformatf("SCALE_Y reads %h after write A", value);
+  endtask
+
+  // Write A to SCALE_Y meets a reset that starts the given time after A is raised. When A's
+  // acknowledge is seen in the reset's first cycles, the reset has already taken the
+  // acknowledge level down, so reg_ack is low at the next edge and B follows after one low
+  // cycle of reg_req.
+  task automatic acknowledge_in_reset(realtime start, int cycles, bit write_second, output string fault,
+                                      output bit met);
+    int        edges;
+    bit        in_reset;
+    bit [31:0] value;
+    bit [31:0] data;
+    fault = "";
+    met = 0;
+
+    acquire_register_port();
+    @(posedge cfg_clk);
+    raise_request(1, SCALE_Y, FIRST_DATA);
+    fork
+      pulse_core_reset(start, cycles);
+    join_none
+    wait_acknowledge(1, SWEEP_TIMEOUT_EDGES, edges);
+    if (edges == 0) begin
+      fault = "write A not acknowledged";
+      release_register_port();
+      return;
+    end
+    in_reset = reset_pulse_started;
+    lower_request();
+    wait_acknowledge(0, SWEEP_TIMEOUT_EDGES, edges);
+    if (edges == 0) begin
+      fault = "reg_ack stayed high after write A";
+      release_register_port();
+      return;
+    end
+    met = in_reset && edges == 1;
+    if (!reset_pulse_started) begin
+      fault = "B raised before the core reset began";
+      release_register_port();
+      return;
+    end
+
+    // B
+    raise_request(write_second, write_second ? BIAS_Y : ID, SECOND_DATA);
+    wait_acknowledge(1, SWEEP_TIMEOUT_EDGES, edges);
+    if (edges == 0) begin
+      fault = $sformatf("%s not acknowledged", write_second ? "write B" : "read B");
+      release_register_port();
+      return;
+    end
+    data = reg_rdata;
+    lower_request();
+    wait_acknowledge(0, SWEEP_TIMEOUT_EDGES, edges);
+    release_register_port();
+    if (edges == 0)
+      fault = "reg_ack stayed high after B";
+    if (!write_second && data !== ID_VALUE)
+      fault = $sformatf("read B of ID gave %h", data);
+
+    wait (!reset_pulse_running);
+    if (write_second) begin
+      register_read(BIAS_Y, value);
+      if (fault == "" && value !== SECOND_DATA)
+        fault = $sformatf("BIAS_Y reads %h after write B", value);
+    end
+    check_first_write(fault);
+  endtask
+
+  // The requester holds A's request after its acknowledge, a reset starts the given time after
+  // that acknowledge was seen, and the request falls when the reset takes reg_ack down. With
+  // nothing queued only the port checker can see an acknowledge that then rises.
+  task automatic hold_into_reset(realtime start, int cycles, bit queue_second, output string fault,
+                                 output bit met);
+    int        edges;
+    int        held;
+    bit [31:0] data;
+    fault = "";
+    met = 0;
+
+    acquire_register_port();
+    @(posedge cfg_clk);
+    raise_request(1, SCALE_Y, FIRST_DATA);
+    wait_acknowledge(1, SWEEP_TIMEOUT_EDGES, edges);
+    if (edges == 0) begin
+      fault = "write A not acknowledged";
+      release_register_port();
+      return;
+    end
+    fork
+      pulse_core_reset(start, cycles);
+    join_none
+    wait_acknowledge(0, int'($ceil(start / CFG_PERIOD_NS)) + ACK_FALL_EDGES, held);
+    met = held != 0;
+    lower_request();
+
+    if (queue_second) begin
+      wait_acknowledge(0, SWEEP_TIMEOUT_EDGES, edges);
+      raise_request(0, ID, 0);
+      wait_acknowledge(1, SWEEP_TIMEOUT_EDGES, edges);
+      if (edges == 0) begin
+        fault = "read B not acknowledged";
+        release_register_port();
+        return;
+      end
+      data = reg_rdata;
+      lower_request();
+      wait_acknowledge(0, SWEEP_TIMEOUT_EDGES, edges);
+      if (edges == 0)
+        fault = "reg_ack stayed high after B";
+      if (data !== ID_VALUE)
+        fault = $sformatf("read B of ID gave %h", data);
+    end else begin
+      repeat (STRAY_WATCH_EDGES) @(posedge cfg_clk);
+    end
+    release_register_port();
+
+    wait (!reset_pulse_running);
+    check_first_write(fault);
+  endtask
+
+  task automatic judge_point(int group, int errors_before, string fault, bit met, string point);
+    string ending;
+    sweep_points[group]++;
+    sweep_met[group] += met;
+    if (fault != "")
+      error($sformatf("register_reset: %s: %s", point, fault));
+    end_point(ending);
+    if (ending != "")
+      error($sformatf("register_reset: %s: %s", point, ending));
+    if (error_count != errors_before)
+      sweep_failed[group]++;
+  endtask
+
+  // In the first case the reset starts 13 to 17.5 ns after A is raised, which brings A's
+  // acknowledge into the reset's first cycles at either grade. In the second it starts 0.2 to
+  // 14.6 ns after A's acknowledge. Starts on this 0.1 ns grid meet no rising edge of either
+  // clock.
+  task automatic run_register_reset();
+    int        lengths_after [6] = '{1, 2, 3, 5, 12, 60};
+    int        lengths_held [6] = '{1, 2, 3, 5, 8, 12};
+    string     groups [4] = '{"write A then write B", "write A then read B",
+                              "A held, then read B", "A held, nothing queued"};
+    string     fault;
+    string     reached;
+    bit        met;
+    int        errors_before;
+    realtime   start;
+
+    for (int second = 0; second < 2; second++)
+      foreach (lengths_after[l])
+        for (int step = 0; step < 16; step++) begin
+          start = 13.0 + 0.3 * step;
+          errors_before = error_count;
+          acknowledge_in_reset(start, lengths_after[l], second == 0, fault, met);
+          judge_point(second, errors_before, fault, met,
+                      $sformatf("%s, reset %0.1f ns after A for %0d cycles", groups[second], start, lengths_after[l]));
+        end
+
+    for (int queued = 1; queued >= 0; queued--)
+      foreach (lengths_held[l])
+        for (int step = 0; step < 17; step++) begin
+          start = 0.2 + 0.9 * step;
+          errors_before = error_count;
+          hold_into_reset(start, lengths_held[l], queued == 1, fault, met);
+          judge_point(3 - queued, errors_before, fault, met,
+                      $sformatf("%s, reset %0.1f ns after A's acknowledge for %0d cycles", groups[3 - queued],
+                                start, lengths_held[l]));
+        end
+
+    foreach (groups[group]) begin
+      if (group < 2)
+        reached = "with A's acknowledge in the reset and reg_ack low at the next edge";
+      else
+        reached = "with reg_ack taken down while the request was held";
+      $display("register_reset: %s: %0d points, %0d failed, %0d %s", groups[group], sweep_points[group],
+               sweep_failed[group], sweep_met[group], reached);
+    end
+    $display("register_reset: %0d points, %0d failed", sweep_points.sum(), sweep_failed.sum());
+  endtask
+
   task automatic run_registers();
     bit [11:0] writable [$] = '{CONTROL, GRID, SCALE_X, SCALE_Y, BIAS_X, BIAS_Y, MASK_BASE_LO, MASK_BASE_HI,
                                 BIN_BASE_LO, BIN_BASE_HI, BIN_STRIDE};
@@ -1482,6 +1734,7 @@ module mangalore_bin_tb;
       "frame_end":    run_frame_end();
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
+      "register_reset": run_register_reset();
       "registers":    run_registers();
       "errors":       run_errors();
       "latency":      run_latency();

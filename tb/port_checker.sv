@@ -111,8 +111,13 @@ module port_checker
   bit          cfg_reset_before = 0;
   bit          cfg_reset_acted = 0;
   bit          ack_reset_acted = 0;
+  bit          reset_fell = 0;
   logic        request_before = 0;
   logic        ack_before = 0;
+
+  // a core reset of one or two core cycles can start and end between two cfg_clk edges
+  always @(negedge rst_n or negedge cfg_rst_n)
+    reset_fell = 1;
 
   always @(posedge cfg_clk) begin
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
@@ -129,15 +134,16 @@ module port_checker
     if (reg_ack === 1'b1 && $isunknown(reg_rdata))
       error($sformatf("reg_rdata unknown while reg_ack is high: %h", reg_rdata));
 
-    if (!rst_n || !cfg_rst_n)
-      quiet_edges = 0;
-    if (quiet_edges >= QUIET_EDGES) begin
-      if (reg_ack === 1'b1 && ack_before !== 1'b1 && request_before !== 1'b1)
-        error("reg_ack rose without a request");
-      if (reg_ack === 1'b0 && ack_before === 1'b1 && request_before === 1'b1)
-        error("reg_ack fell while the request was still high");
-    end
-    quiet_edges = (rst_n && cfg_rst_n) ? quiet_edges + 1 : 0;
+    // The values read here are those before this edge, so reg_ack was set at the last edge
+    // and request_before is the reg_req that it sampled there. A reset may take reg_ack down
+    // while the request is high, or leave an earlier acknowledge high for up to four edges,
+    // but reg_ack never rises for a request that is low.
+    if (cfg_reset_acted && reg_ack === 1'b1 && ack_before === 1'b0 && request_before !== 1'b1)
+      error("reg_ack rose without a request");
+    quiet_edges = (rst_n && cfg_rst_n && !reset_fell) ? quiet_edges + 1 : 0;
+    reset_fell = 0;
+    if (quiet_edges > QUIET_EDGES && reg_ack === 1'b0 && ack_before === 1'b1 && request_before === 1'b1)
+      error("reg_ack fell while the request was still high");
     request_before = reg_req;
     ack_before = reg_ack;
   end
