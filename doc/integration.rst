@@ -199,7 +199,11 @@ low for at least 5.6 ns, 0.6 ns more than a ``cfg_clk`` period. ``reg_ack``
 then falls within four ``cfg_clk`` cycles of the start of the reset and stays
 low until the core has left reset. An acknowledge seen in those cycles belongs
 to an access performed before the reset. After a shorter reset ``reg_ack`` may
-stay high, and the access is performed again. A request is pending while
+stay high, and the access is performed again. A requester that lowers
+``reg_req`` because a reset took ``reg_ack`` down raises its next request only
+once ``reg_ack`` is low after the first ``cfg_clk`` edge that finds ``reg_req``
+low, because the block can acknowledge the held request again when the core
+leaves reset. A request is pending while
 ``reg_req`` is high. A request that is pending during a core reset is
 performed once the core leaves reset, also when it had been performed before.
 A write whose ``reg_req`` falls while the core is in reset may or may not be

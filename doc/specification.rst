@@ -403,7 +403,10 @@ The register port runs on ``cfg_clk``. A requester drives ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holding all of them until
 ``reg_ack`` is high. ``reg_rdata`` is valid while ``reg_ack`` is high. The
 requester then lowers ``reg_req``, the block lowers ``reg_ack``, and a new
-request may be raised once ``reg_ack`` is low. Inside, the request level passes
+request may be raised once ``reg_ack`` is low after the first rising edge of
+``cfg_clk`` that finds ``reg_req`` low. A low ``reg_ack`` before that edge
+does not end the handshake, because after a core reset the block can
+acknowledge the same request again. Inside, the request level passes
 a two-flop synchroniser into the core, which performs the access and returns an
 acknowledge level through a two-flop synchroniser. Address, write data and
 direction are held in ``cfg_clk`` flip-flops while the request is high, and read
