@@ -72,6 +72,7 @@
       "+test=register_reset",
       "+test=registers",
       "+test=errors",
+      "+test=dropped_returns",
       "+test=latency"
     ]
   },

@@ -177,7 +177,7 @@ enable is unknown. The first five faults of a port are reported with
 
     MACRO CLOCK mangalore_bin_tb.dut.u_pcache.g_bank[0].u_bank.u_macro.u_clock accesses 2862 edges 2862 faults 0
 
-The ``macro-clock`` check runs the bench's thirteen runs in the four-state
+The ``macro-clock`` check runs every run of the bench in the four-state
 simulator with the monitor added, and ``scripts/bench_runs.py --macro-clocks
 12`` fails a run that does not print all 12 lines or whose counts differ, and
 the check when a port saw no access over all runs. The bench may not reach

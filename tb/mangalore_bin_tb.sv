@@ -1062,6 +1062,212 @@ module mangalore_bin_tb;
       error($sformatf("%0d write beats after an empty frame, expected %0d", actual_writes.size(), expected_writes.size()));
   endtask
 
+  // tags at the shader ports, for the dropped returns
+  longint    tag_request [2048];
+  bit [31:0] tag_vertex [2048];
+  bit        tag_open [2048];
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1) begin
+      foreach (tag_open[tag]) begin
+        tag_request[tag] <= -1;
+        tag_open[tag] <= 0;
+      end
+    end else begin
+      if (pret_valid === 1'b1 && pret_ready === 1'b1)
+        tag_open[pret_tag] <= 0;
+      if (vreq_valid === 1'b1 && vreq_ready === 1'b1) begin
+        tag_request[vreq_tag] <= requests_taken;
+        tag_vertex[vreq_tag] <= vreq_index;
+        tag_open[vreq_tag] <= 1;
+      end
+    end
+
+  function automatic int unused_slot();
+    bit used [1024];
+    foreach (vertex_in_draw[key])
+      used[key[9:0]] = 1;
+    for (int slot = 1023; slot >= 0; slot--)
+      if (!used[slot])
+        return slot;
+    return -1;
+  endfunction
+
+  function automatic int slot_vertices(int draw, bit [9:0] slot);
+    int count = 0;
+    foreach (vertex_in_draw[key])
+      if (key[63:32] == 32'(draw) && key[9:0] == slot)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit new_in_draw(int draw, bit [31:0] vertex);
+    if (!vertex_in_draw.exists({32'(draw), vertex}))
+      return 0;
+    for (int earlier = 0; earlier < draw; earlier++)
+      if (vertex_in_draw.exists({32'(earlier), vertex}))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit earlier_request_open(longint serial);
+    foreach (tag_open[tag])
+      if (tag_open[tag] && tag_request[tag] < serial)
+        return 1;
+    return 0;
+  endfunction
+
+  // The shader model presents the return once no real return is due. The task ends at
+  // the falling edge before its handshake.
+  task automatic present_return(int tag, string kind);
+    longint start;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    $display("dropped return (%s): tag %0d at cycle %0d, %0d positions outstanding", kind, tag, cycle, positions_outstanding);
+    stray_return_tag = tag;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 20_000) begin
+        error($sformatf("return with tag %0d (%s) not taken", tag, kind));
+        stray_return_tag = -1;
+        return;
+      end
+    end while (stray_return_tag >= 0 || pret_valid !== 1'b1 || pret_ready !== 1'b1 || pret_tag !== 11'(tag));
+  endtask
+
+  task automatic idle_return(int tag, string kind);
+    bit [31:0] status_idle;
+    bit [31:0] status_dropped;
+    register_read(STATUS, status_idle);
+    present_return(tag, kind);
+    repeat (100) @(posedge clk);
+    register_read(STATUS, status_dropped);
+    if (status_idle[4] !== 1'b0 || status_dropped !== (status_idle | 32'h10))
+      error($sformatf("STATUS reads %h after a dropped return (%s) while idle, %h before it", status_dropped, kind, status_idle));
+  endtask
+
+  // A dropped return in draw 5 of dr3, which draws 6 to 8 follow in the same frame, so the
+  // final STATUS keeps protocol_error. The return must come while a request made before it
+  // is outstanding, because the draw cannot have ended then.
+  localparam int RETURN_DRAW = 5;
+
+  task automatic draw_return(int kind_number, string kind);
+    bit [31:0] value;
+    int        tag;
+    longint    serial;
+    longint    start;
+
+    begin_case("dr3");
+    foreach (expected_registers[r])
+      if (expected_registers[r].address == STATUS)
+        expected_registers[r].data |= 32'h10;
+    fork
+      run_stimulus();
+    join_none
+
+    // first request of the draw
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 200_000) begin
+        error($sformatf("no request of draw %0d of dr3", RETURN_DRAW));
+        break;
+      end
+    end while (vreq_valid !== 1'b1 || vreq_ready !== 1'b1 || !new_in_draw(RETURN_DRAW, vreq_index));
+    register_read(STATUS, value);
+    if (value[4] !== 1'b0)
+      error($sformatf("STATUS reads %h in draw %0d of dr3 before the dropped return", value, RETURN_DRAW));
+
+    case (kind_number)
+      0: tag = 1028;
+      2: tag = unused_slot();
+      3: tag = 1027;
+      default: begin
+        // a return to a slot that no other vertex of the draw uses, taken again
+        start = cycle;
+        do begin
+          @(negedge clk);
+          if (cycle - start > 20_000) begin
+            error($sformatf("no return to a slot of draw %0d of dr3", RETURN_DRAW));
+            break;
+          end
+        end while (pret_valid !== 1'b1 || pret_ready !== 1'b1 || pret_tag >= 11'd1024 || !tag_open[pret_tag]
+                   || !new_in_draw(RETURN_DRAW, tag_vertex[pret_tag]) || slot_vertices(RETURN_DRAW, pret_tag[9:0]) != 1);
+        tag = int'(pret_tag);
+      end
+    endcase
+    if (kind_number != 1)
+      @(negedge clk);
+    serial = requests_taken;
+    present_return(tag, kind);
+    if (!earlier_request_open(serial))
+      error($sformatf("dropped return (%s) taken after every earlier request of draw %0d had returned", kind, RETURN_DRAW));
+
+    start = cycle;
+    do begin
+      register_read(STATUS, value);
+      if (cycle - start > 5_000) begin
+        error($sformatf("STATUS reads %h after a dropped return (%s) in draw %0d of dr3", value, kind, RETURN_DRAW));
+        break;
+      end
+    end while (value[4] !== 1'b1);
+
+    wait (!stimulus_running);
+    finish_case("dr3");
+    if (tag >= 1024 && tag_request[tag] >= 0)
+      error($sformatf("dr3 requested overflow entry %0d, so the return may have found it waiting", tag));
+  endtask
+
+  // every kind of dropped return while idle and inside a draw, each followed by draws
+  // whose streams must be exact
+  task automatic run_dropped_returns();
+    string     kinds [4] = '{"tag of 1028 or more", "second return to one slot", "slot not pending",
+                             "overflow entry not waiting"};
+    command_t  later [$];
+    int        split;
+    int        tag;
+
+    // idle after a core reset, before dr1's draw
+    begin_case("dr1");
+    idle_return(1500, kinds[0]);
+    run_stimulus();
+    finish_case("dr1");
+
+    // idle between frames, to a slot that the first frame wrote
+    begin_case("small_draws");
+    split = 0;
+    while (split < stimulus.size() - 1 && stimulus[split].kind != COMMAND_IDLE)
+      split++;
+    later = stimulus[split + 1 : $];
+    stimulus = stimulus[0 : split];
+    run_stimulus();
+    tag = -1;
+    for (int slot = 0; slot < 1024 && tag < 0; slot++)
+      if (tag_request[slot] >= 0 && !tag_open[slot])
+        tag = slot;
+    if (tag < 0)
+      error("no slot written by the first frame of small_draws");
+    else
+      idle_return(tag, kinds[1]);
+    stimulus = later;
+    run_stimulus();
+    finish_case("small_draws");
+
+    begin_case("dr1");
+    idle_return(unused_slot(), kinds[2]);
+    run_stimulus();
+    finish_case("dr1");
+
+    begin_case("dr1");
+    idle_return(1024, kinds[3]);
+    run_stimulus();
+    finish_case("dr1");
+
+    foreach (kinds[k])
+      draw_return(k, kinds[k]);
+  endtask
+
   // The index reads need 0.375 beats a cycle at one triangle a cycle, and the block keeps
   // 24 beats in flight, so a read latency of 64 cycles would hold it to about 0.35. The
   // burst is timed by the mask beats that close its batches, one batch before it and its
@@ -1737,6 +1943,7 @@ module mangalore_bin_tb;
       "register_reset": run_register_reset();
       "registers":    run_registers();
       "errors":       run_errors();
+      "dropped_returns": run_dropped_returns();
       "latency":      run_latency();
       "peak":         run_peak();
       default:        finish_fail($sformatf("unknown test '%s'", test_name));
