@@ -69,10 +69,8 @@
       "+test=frame_end",
       "+test=core_reset +seed=3",
       "+test=cfg_reset +seed=4",
-      "+test=register_reset",
       "+test=registers",
       "+test=errors",
-      "+test=dropped_returns",
       "+test=latency"
     ]
   },

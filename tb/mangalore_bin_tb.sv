@@ -1938,11 +1938,17 @@ module mangalore_bin_tb;
       "review":       run_review();
       "relock_second": run_relock_second();
       "frame_end":    run_frame_end();
-      "core_reset":   run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_register_reset();
+      end
       "cfg_reset":    run_cfg_reset();
       "register_reset": run_register_reset();
       "registers":    run_registers();
-      "errors":       run_errors();
+      "errors": begin
+        run_errors();
+        run_dropped_returns();
+      end
       "dropped_returns": run_dropped_returns();
       "latency":      run_latency();
       "peak":         run_peak();
