@@ -68,21 +68,32 @@ proc captures_across {inst clock_of} {
   return 0
 }
 
-# no chain ends on a synchroniser's first stage: move such a flop one place up its chain
+# The functional constraints time scan_out against clk, so a chain ends on a flop of clk that is
+# no synchroniser's first stage. A configuration flop there would carry its data to the port
+# without the crossing's qualifier.
+proc can_end_chain {inst clock_of} {
+  set name [plain_name $inst]
+  if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne "clk"} {
+    return 0
+  }
+  return [expr {![captures_across $inst $clock_of]}]
+}
+
+# the last flop that can end the chain moves to its end
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {[llength $members($chain)] - 1}]
   set place $last
-  while {$place > 0 && [captures_across [lindex $members($chain) $place] $clock_of]} {
+  while {$place > 0 && ![can_end_chain [lindex $members($chain) $place] $clock_of]} {
     incr place -1
   }
   if {$place == 0} {
-    error "chain $chain holds only synchroniser stages"
+    error "chain $chain holds no flop of clk that can end it"
   }
   if {$place != $last} {
     set flop [lindex $members($chain) $place]
     set members($chain) [lreplace $members($chain) $place $place]
     lappend members($chain) $flop
-    puts "scan stitch: chain $chain ends on [$flop getName] instead of a synchroniser stage"
+    puts "scan stitch: chain $chain ends on [$flop getName], a flop of clk"
   }
 }
 
