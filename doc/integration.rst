@@ -137,15 +137,15 @@ arrival at each sink, on extracted wires, so the derates cancel.
      - skew (ps)
      - mean (ps)
    * - SS, 0.63 V, 100 C
-     - 250.5 to 274.3
-     - 23.8
-     - 262.3
+     - 265.2 to 288.8
+     - 23.7
+     - 277.2
    * - FF, 0.77 V, 0 C
-     - 158.8 to 179.5
-     - 20.7
-     - 169.6
+     - 169.6 to 188.6
+     - 19.0
+     - 177.8
 
-The figures are of run 023, the release 1.2 candidate (``make clock``), and
+The figures are of run 024, the release 1.2 candidate (``make clock``), and
 serve both grades, since the tree does not depend on the period. The macro clock
 pins hang behind their clock gates and arrive within the registers' spread. The mean is over the 21,219
 register and 12 macro clock pins of ``clk``.
@@ -283,10 +283,10 @@ differ by at most one flip-flop. The clock gates take their test enable from
      - run
    * - chain lengths
      - 1,331 flip-flops (chains 0 to 10), 1,330 (chains 11 to 15)
-     - run 023
+     - run 024
    * - shift through all chains in the four-state simulator
      - pass, 64 bits on each chain
-     - run 023
+     - run 024
 
 A chain inverts its data once for every flip-flop, because the kit's scan
 flip-flop has only an inverted output, and once for every inverter that
@@ -339,7 +339,7 @@ counts for each net the pin shapes under M9 metal of the top's grid, and
 runs ``check_power_grid``. It fails unless all 45 straps of each net are
 joined and each net is one piece with a port of the top.
 
-.. list-table:: Supply join in the small top (``make views-check`` on the views of runs 018 and 023, equal)
+.. list-table:: Supply join in the small top (``make views-check`` on the views of runs 018, 023 and 024, equal)
    :header-rows: 1
 
    * - net
@@ -379,7 +379,7 @@ which is 14 mV at the typical 0.7 V. Sign-off measures the block's share with
 every M9 pin held at the supply, so the rest is the budget for the top's grid
 from its supply to the worst of these pins.
 
-.. list-table:: Static drop at the fast grade's 43.35 mW, typical corner, workload run (run 023)
+.. list-table:: Static drop at the fast grade's 43.54 mW, typical corner, workload run (run 024)
    :header-rows: 1
 
    * - rail
@@ -388,20 +388,23 @@ from its supply to the worst of these pins.
      - left for the top's grid
    * - ``VDD``
      - 2 %, 14 mV
-     - 0.70 % (4.9 mV)
-     - 1.30 % (9.1 mV)
+     - 1.04 % (7.3 mV)
+     - 0.96 % (6.7 mV)
    * - ``VSS``
      - 2 %, 14 mV
-     - 0.78 % (5.4 mV)
-     - 1.22 % (8.6 mV)
+     - 0.92 % (6.4 mV)
+     - 1.08 % (7.6 mV)
 
 The drop is that of the fast grade, whose power is the higher of the two;
-the standard grade draws less on the same grid. The block draws 61.93 mA on
-each rail at 43.35 mW, 1.38 mA per pin on average, and at most 5.82 mA on a
-``VDD`` pin (pin 37 from the west, at x = 204.56 um) and 5.84 mA on a
-``VSS`` pin (pin 38, at x = 207.36 um). The pin currents are those of
-sign-off's drop analysis, with every pin held at the supply (``make
-pin-currents``, run 023). Release 1.1 drew 57.64 mA at 937.5 ps, with at
+the standard grade draws less on the same grid. The worst drop on both rails
+is at the clock buffer ``clkbuf_3_3__f_clk`` (x = 196.8 um, y = 75.9 um), at
+the east end of its row, and the next worst on ``VDD`` is at the clock root
+buffer in the south-west corner (0.92 %). The
+block draws 62.20 mA on each rail at 43.54 mW, 1.38 mA per pin on average,
+and at most 5.83 mA on a ``VDD`` pin (pin 37 from the west, at x = 204.56 um)
+and 5.84 mA on a ``VSS`` pin (pin 38, at x = 207.36 um). The pin currents are
+those of sign-off's drop analysis, with every pin held at the supply (``make
+pin-currents``, run 024). Release 1.1 drew 57.64 mA at 937.5 ps, with at
 most 5.66 mA on a pin, and release 1.0 107.33 mA, with up to 20.1 mA on the
 pins over the corner-turn files.
 
@@ -414,7 +417,7 @@ latency, and whose shader cluster returns positions 24 to 96 cycles after the
 request. The specification requires 0.5 triangles a cycle on the indexed-mesh
 workload with 16-bit indices.
 
-.. list-table:: Rates at both grades (run 023; the standard grade's equal those of runs 018 and 021)
+.. list-table:: Rates at both grades (run 024, equal to run 023's; the standard grade's equal those of runs 018 and 021)
    :header-rows: 1
 
    * - workload
@@ -456,7 +459,7 @@ streams place fewer triangles a cycle, and no rate is given for them here.
 
 The workload's rate counts its 3,040 triangles from the first index read
 to the last write: 6,069 core cycles at the fast grade and 6,049 at the
-standard grade (run 023). The bench's register port runs at 200 MHz at both
+standard grade (runs 023 and 024). The bench's register port runs at 200 MHz at both
 grades, so the commands through it take more core cycles at the fast grade:
 the second draw's first index read comes 3,160 cycles after the first
 draw's at the fast grade and 3,150 at the standard grade. Where the other
@@ -501,8 +504,8 @@ rest on them and are estimates:
 
    * - figure
      - what it rests on
-   * - power, 43.35 mW at the fast grade and 40.56 mW at the standard
-       grade (run 023)
+   * - power, 43.54 mW at the fast grade and 40.72 mW at the standard
+       grade (run 024)
      - the macros' typical Liberty, plus 2.0 mW for each cache bank and
        1.2 mW for each corner-turn file, the same at both grades
    * - static drop
@@ -519,8 +522,8 @@ of every segment but sets no limit on it.
 
 The Liberty models carry the block's 5 % derates in their setup and hold arcs
 only. Their clock-to-output arcs are nominal, so a top that does not derate
-the block's cells reads clock to output 15.8 to 30.7 ps early at SS and 8.3 to
-17.2 ps early at FF (``make views-check`` on the views of run 023's layout;
+the block's cells reads clock to output 15.3 to 29.9 ps early at SS and 7.9 to
+16.8 ps early at FF (``make views-check`` on the views of run 024's layout;
 12.8 to 31.9 ps and 6.5 to 17.4 ps in run 011). The top must apply its own 5 % cell derates to
 the block's arcs.
 

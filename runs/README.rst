@@ -253,21 +253,37 @@ um2.
      - 0
      - 16,286
      - ``023-two-grades.rst``
+   * - 024
+     - 183a762
+     - RTL mends of two port defects, layout rebuilt, whole sign-off at the
+       fast grade (figures here) and the standard grade
+     - +28.6
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 16,169
+     - ``024-port-defects.rst``
 
-``signoff.csv`` holds the main figures of run 023, the release 1.2
+``signoff.csv`` holds the main figures of run 024, the release 1.2
 candidate, under the names of its two variants, ``mangalore_bin-fast`` and
 ``mangalore_bin-standard``, written by the whole sign-off run of each grade
 with the sign-off command's ``--record`` option; the release bars of
-release 1.2, not run yet, compare with them. Release 1.1's
+release 1.2, not run yet, compare with them. Commit 183a762 still
+holds run 023's rows. Release 1.1's
 rows (run 021, name ``mangalore_bin``) were taken out with them, since no
 run of this configuration bears that name; commit fca6177 holds them. The
-pictures ``place.png`` and ``route.png`` are of run 021's layout, drawn by
+pictures ``place.png`` and ``route.png`` are of run 024's layout, drawn by
 ``flow/picture.tcl`` as ``make build/layout/place.png
 build/layout/route.png`` does, and
 ``drop_vdd.png`` (``scripts/drop_map.py``) is of run 009.
 
 CI time
 -------
+
+The time below was not measured again after commit 46e4856, whose
+``errors`` and ``core_reset`` runs take about a second longer each in the
+bench.
 
 ``make ci`` ran in a fresh clone of commit 8855730 with an empty HOME,
 through ``.ci/run``, in 17 min 56 s (1,076 s), of which the steps took

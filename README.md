@@ -24,13 +24,16 @@ review, DR-14), the packed slot states that the rtl check's reader needed
 run 014), and the clock gates of release 1.1 (runs 019 and 020).
 
 Release 1.2, the two speed grades, is in progress. Its candidate, the layout
-of commit 6fdc660, gives **SIGNOFF PASS** in the whole sign-off run of both
-grades, which wrote their figures to `runs/signoff.csv` (run 023): setup
-+20.2 ps at SS and hold +13.2 ps at FF at the fast grade, +124.4 ps and
-+13.2 ps at the standard grade. The release run from a clean checkout,
-the release bars of both grades, is not run yet. At the fast grade the
-workload's rate falls below 0.5 at one of eight seeds (0.4995 at seed 4),
-which sign-off, running seed 1, does not see (run 023, listed below).
+of commit 183a762, gives **SIGNOFF PASS** in the whole sign-off run of both
+grades, which wrote their figures to `runs/signoff.csv` (run 024): setup
++28.6 ps at SS and hold +12.5 ps at FF at the fast grade, +132.8 ps and
++12.5 ps at the standard grade. Its RTL mends two defects found at the ports
+of the earlier candidate (run 023): a dropped position return stopped every
+later draw, and a core reset during a register handshake could hand the next
+access the previous one's acknowledge. The release run from a clean
+checkout, the release bars of both grades, is not run yet. At the fast grade
+the workload's rate falls below 0.5 at one of eight seeds (0.4995 at seed
+4), which sign-off, running seed 1, does not see (run 023, listed below).
 
 Release 1.1 is commit fca6177, at 937.5 ps only. From a clean checkout with an empty build
 folder (run 021), `make release` gives **SIGNOFF PASS** for the whole run,
@@ -47,32 +50,32 @@ Each figure names the commit and the run that gave it. Runs are recorded in
 release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 019 reads release 1.0's power and cells again.
 
-| target (specification) | limit | release 1.0 (09acfd2, run 018) | release 1.1 (fca6177, run 021) | release 1.2 candidate (6fdc660, run 023): fast grade; standard grade |
+| target (specification) | limit | release 1.0 (09acfd2, run 018) | release 1.1 (fca6177, run 021) | release 1.2 candidate (183a762, run 024): fast grade; standard grade |
 |---|---|---|---|---|
 | core clock | 937.5 ps; release 1.2 adds a fast grade at 833.3 ps | 937.5 ps | 937.5 ps | 833.3 ps; 937.5 ps, one layout |
-| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | +38.0 ps (sign-off) | +20.2 ps; +124.4 ps (sign-off), no failing endpoint |
-| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) | +13.2 ps at FF; +13.2 ps at FF (sign-off) |
-| power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW | 43.35 mW; 40.56 mW (release 1.2 bounds the energy instead, next row) |
-| energy per cycle on the workload, `power_mw * period_ns` (project goal for release 1.2) | at most 46.875 pJ at both grades | 70.43 pJ (computed from the power) | 37.83 pJ (computed from the power) | 36.13 pJ; 38.02 pJ (sign-off's goals check) |
-| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355), but 0.4995 at seed 4 of seeds 1 to 8; 0.503 (0.395, 0.355), 0.5002 to 0.5071 over seeds 1 to 8 |
+| setup at SS, 0.63 V, 100 C, with OCV | no violation | +35.8 ps worst on extracted wires (sign-off) | +38.0 ps (sign-off) | +28.6 ps; +132.8 ps (sign-off), no failing endpoint |
+| hold at SS and FF | no violation | +13.6 ps worst at FF (sign-off) | +12.1 ps at FF (sign-off), 1.5 ps below release 1.0 (`runs/021-release.rst`) | +12.5 ps at FF; +12.5 ps at FF (sign-off) |
+| power on the workload (project goal for release 1.1) | at most 50 mW | 75.13 mW (run 019 splits it by group and unit) | 40.35 mW | 43.54 mW; 40.72 mW (release 1.2 bounds the energy instead, next row) |
+| energy per cycle on the workload, `power_mw * period_ns` (project goal for release 1.2) | at most 46.875 pJ at both grades | 70.43 pJ (computed from the power) | 37.83 pJ (computed from the power) | 36.28 pJ; 38.17 pJ (sign-off's goals check) |
+| sustained rate, indexed-mesh workload | at least 0.5 triangles a cycle | 0.503 at seed 1 (32-bit indices 0.395, a full-grid triangle in every batch 0.355); 0.5002 to 0.5071 over seeds 1 to 8 (run 014) | 0.503 (0.395, 0.355); seeds not run again | 0.501 (0.393, 0.355), but 0.4995 at seed 4 of seeds 1 to 8 (run 023); 0.503 (0.395, 0.355), 0.5002 to 0.5071 over seeds 1 to 8 (run 023) |
 | peak rate, on cache-resident single-window triangles whose lookups never meet a gather in their bank (`peak` case) | one triangle a cycle | 1.000 over a burst of 448 single-window triangles (`make peak`) | 1.000 | 1.000; 1.000 |
 | latency without contention | at most 9 cycles | 8 cycles for one window, 809 fast triangles, none late (`make latency`) | 8 cycles, 809 triangles, none late | 8 cycles, 625 triangles checked, none late; 8 cycles, 809, none late |
-| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final | same core; 49.80 % final |
+| outline | 1.5 : 1 at 47 % starting utilization | core 246.672 x 164.430 um, 48.58 % at the floorplan, 52.10 % final (`make targets`) | same core, 47.42 % at the floorplan, 49.67 % final | same core; 49.51 % final |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | the same | the same |
-| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 2.80 % of 96,532 cells | 5.62 % of 94,257 cells |
-| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF (`make clock`) | 284.6 ps and 19.0 ps at SS, 184.0 ps and 20.0 ps at FF | 274.3 ps and 23.8 ps at SS, 179.5 ps and 20.7 ps at FF (one layout, the same at both grades) |
-| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (typical-only SRAM views) | 0.69 % VDD, 0.77 % VSS at 40.4 mW | 0.70 % VDD, 0.78 % VSS at the fast grade's 43.35 mW |
-| current per M9 supply pin | (no limit) | mean 2.385 mA, largest 20.1 mA (`make pin-currents`) | mean 1.281 mA, largest 5.66 mA | mean 1.376 mA, largest 5.84 mA at 43.35 mW |
+| SLVT share | at most 28 % of cells | 3.19 % of 109,189 cells | 2.80 % of 96,532 cells | 6.23 % of 93,783 cells |
+| clock insertion delay, skew | at most 350 ps, 80 ps | 273.9 ps and 15.1 ps at SS, 179.1 ps and 16.3 ps at FF (`make clock`) | 284.6 ps and 19.0 ps at SS, 184.0 ps and 20.0 ps at FF | 288.8 ps and 23.7 ps at SS, 188.6 ps and 19.0 ps at FF (one layout, the same at both grades) |
+| static IR drop | at most 2 % per rail | 1.15 % VDD, 1.33 % VSS at 75.1 mW (typical-only SRAM views) | 0.69 % VDD, 0.77 % VSS at 40.4 mW | 1.04 % VDD, 0.92 % VSS at the fast grade's 43.54 mW, at two clock buffers (`runs/024-port-defects.rst`) |
+| current per M9 supply pin | (no limit) | mean 2.385 mA, largest 20.1 mA (`make pin-currents`) | mean 1.281 mA, largest 5.66 mA | mean 1.382 mA, largest 5.84 mA at 43.54 mW |
 | DRC, LVS | clean | clean | clean | clean; clean |
-| placed cells | about 50,000 (estimate) | 109,189 standard cells (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` (`make cells`) | 96,532 (88,200 after synthesis) | 94,257 (87,589 after synthesis) |
-| hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 | 446 of 1,391 |
+| placed cells | about 50,000 (estimate) | 109,189 standard cells (93,436 after synthesis); the estimate is corrected in `doc/plan.rst` (`make cells`) | 96,532 (88,200 after synthesis) | 93,783 (86,938 after synthesis) |
+| hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 | 483 of 1,655 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree | the same; shifted through after the restitch (`make scan-shift`) |
 | mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 | 28 of 30 and 20 of 20 at the fast grade; survivors 4 and 19 |
-| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | 17 min 56 s in a fresh clone of 8855730, with nothing else running (`runs/README.rst`) |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | 17 min 56 s in a fresh clone of 8855730, with nothing else running (`runs/README.rst`); not measured again after 46e4856 |
 
 ## Status
 
-Release 1.2 candidate (run 023, the layout of 6fdc660): the whole sign-off
+Release 1.2 candidate (run 024, the layout of 183a762): the whole sign-off
 run of each grade passed every check, with `--record`, and the project's
 scan shift, targets and clock checks and its four-state, latency, peak,
 relock and macro clock simulations at both periods passed. The energy per
@@ -83,7 +86,7 @@ is empty. Release 1.1 closed in run 021.
 Open or not judged:
 
 - the release run of release 1.2 from a clean checkout, the release bars of
-  both grades against the record of run 023, is not run yet;
+  both grades against the record of run 024, is not run yet;
 - **miss at the fast grade:** the workload rate is 0.501 at seed 1, which
   sign-off runs, but 0.4995 at seed 4, below the specification's 0.5; seeds
   1 to 8 give 0.4995 to 0.5069 at 833.3 ps and 0.5002 to 0.5071 at 937.5 ps
@@ -93,15 +96,23 @@ Open or not judged:
 - sign-off's bench, a two-state simulation, catches the late tag reader
   (`tests/faults/late_tag_read.patch`) only by the rates of the workload and
   peak runs; the four-state simulator stops it on the watchdog (run 023);
-- hold at FF is +13.2 ps at both grades, and flat timing in a top was 4 to
-  6 ps worse than a block alone on this kit;
+- hold at FF is +12.5 ps at both grades, on a scan input path, and flat
+  timing in a top was 4 to 6 ps worse than a block alone on this kit;
+- the static drop is 1.04 % on `VDD` and 0.92 % on `VSS` at the fast grade,
+  against the earlier candidate's 0.70 % and 0.78 % on the same grid, with
+  the worst points at two clock buffers (run 024);
+- after a core reset the register port can acknowledge a held request
+  again, so a requester that takes a low of `reg_ack` seen before it lowers
+  `reg_req` as the end of the handshake can take that acknowledge for its
+  next request (a probe in run 024); the specification now requires the
+  low after the first `cfg_clk` edge that finds `reg_req` low;
 - the 2,048 slot states of the position cache stay on the free-running clock
   (about 2.5 mW), because gates in the RTL slowed its simulation five- to
   ninefold (run 020);
 - the power and drop figures rest on the typical-only SRAM views and are
   estimates; sign-off adds the specification's macro figures as a fixed
   12.80 mW at both grades, and scaled to 1200 MHz they would make the fast
-  grade 44.95 mW and 37.46 pJ a cycle (run 023); current density in the
+  grade 45.14 mW and 37.62 pJ a cycle (run 024); current density in the
   supply grid is not judged;
 - a generated M8 and M9 top mesh reaches none of the block's 90 M9 supply
   straps (run 011); Pad straps over the block with a grid of the block
