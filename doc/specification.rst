@@ -389,10 +389,10 @@ while the core is in reset may or may not be performed again.
 A configuration reset (``cfg_rst_n``) alone clears only the register port's
 front end. An access that the core has already performed then completes
 without an acknowledge, and one that the core has not yet seen is dropped.
-The requester raises no request from the fall of ``cfg_rst_n`` until the third
-rising edge of ``cfg_clk`` after it. An acknowledge before then belongs to the
-access that the reset cut off.
-Register contents and traffic are not affected.
+Register contents and traffic are not affected. The requester raises no
+request from the fall of ``cfg_rst_n`` until the third rising edge of
+``cfg_clk`` after it. An acknowledge before then belongs to the access that
+the reset cut off.
 
 Outside reset every valid is held until its handshake, as AXI requires.
 

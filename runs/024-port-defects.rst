@@ -277,7 +277,6 @@ Open
 - The workload seeds 1 to 8 were not run again. The mends leave the
   workload's traffic unchanged and seed 1 reads the same rates and cycles
   as run 023, so run 023's miss at seed 4 of the fast grade (0.4995) stands.
-- CI's time was not measured after the two bench parts were added.
 
 Both new bench parts ran in the four-state simulator as runs of their own
 before the fold, and inside ``errors`` and ``core_reset`` through the own

@@ -281,17 +281,12 @@ build/layout/route.png`` does, and
 CI time
 -------
 
-The time below was not measured again after commit 46e4856, whose
-``errors`` and ``core_reset`` runs take about a second longer each in the
-bench.
-
-``make ci`` ran in a fresh clone of commit 8855730 with an empty HOME,
-through ``.ci/run``, in 17 min 56 s (1,076 s), of which the steps took
-1,065 s, with nothing else running on the machine. The function checks run
-beside the flow, so the time is that of the slower lane. Unlike release
-1.1's, the bench lane runs the function checks at the fast grade and the
-design and bench checks at the standard grade, and the early checks run at
-the fast grade.
+``make ci`` ran in a fresh clone of commit 6f3744e with an empty HOME,
+through ``.ci/run``, in 10 min 37 s (637 s), of which the steps took
+631 s, with nothing else running on the machine. The function checks run
+beside the flow, so the time is that of the slower lane. The bench lane runs
+the function checks at the fast grade and the design and bench checks at
+the standard grade, and the early checks run at the fast grade.
 
 .. list-table::
    :header-rows: 1
@@ -304,25 +299,33 @@ the fast grade.
      - 2
    * -
      - cases up to date
-     - 15
+     - 6
    * -
      - bench, coverage and mutants at the fast grade, design and bench at
        the standard grade
-     - 1,048
+     - 623
    * - flow
      - synthesis (high effort)
-     - 215
+     - 65
    * -
      - placement with its checks
-     - 170
+     - 76
    * -
      - equivalence of the placed netlist
-     - 81
+     - 43
    * -
      - early sign-off checks at the fast grade
-     - 514
+     - 259
 
-The bench lane (1,065 s) sets the time, and the flow lane took 980 s.
+The bench lane (631 s) sets the time, and the flow lane took 443 s. Every
+step took less than in the measurement of 8855730 below, the flow steps two
+to three times less with inputs that changed little. The two were measured
+on different machines of the same kind, so they compare only roughly.
+
+Commit 8855730 took 17 min 56 s (steps 1,065 s) in a fresh clone with
+nothing else running: bench lane 1,065 s (bench, coverage and mutants
+1,048 s), flow lane 980 s (synthesis 215 s, placement 170 s, equivalence
+81 s, early checks 514 s).
 
 Earlier measurements: commit fca6177 took 18 min 21 s (steps 1,095 s)
 beside the release run's whole sign-off (run 021), with the machine's load

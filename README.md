@@ -71,7 +71,7 @@ release runs of commits 09acfd2 and fca6177 from a clean checkout, and run
 | hold buffers on scan hops (release 1.1 target) | at most 3,538 | 7,076 of 7,857 hold buffers | 319 of 1,289 | 483 of 1,655 |
 | scan | 16 balanced chains, shift at 100 MHz | 16 chains of 1,330 and 1,331 flops, shifted through in the four-state simulator (`make scan-shift`) | the same, stitched again after the clock tree | the same; shifted through after the restitch (`make scan-shift`) |
 | mutants caught (the sign-off bars: 26 of 30, 14 of 20 in control logic) | at least the bars | 28 of 30 and 19 of 20; survivors 4, 19 and 93 (`tb/README.rst`) | 28 of 30 and 20 of 20; survivors 4 and 19 | 28 of 30 and 20 of 20 at the fast grade; survivors 4 and 19 |
-| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | 17 min 56 s in a fresh clone of 8855730, with nothing else running (`runs/README.rst`); not measured again after 46e4856 |
+| CI time | about 20 minutes | 14 min 15 s in a fresh clone (83976c4) | 18 min 21 s in a fresh clone of fca6177, beside the release run's sign-off (`runs/README.rst`) | 10 min 37 s in a fresh clone of 6f3744e, with nothing else running (`runs/README.rst`) |
 
 ## Status
 
